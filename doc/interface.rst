@@ -484,9 +484,9 @@ Writing ``CTRL`` with ``arm`` set copies ``NEXT_POINTING`` and the 48-bit switch
 armed registers, sets ``armed``, clears ``staged`` and ``late``, and starts a load of that pointing
 into the staging registers (four reads on each weight SRAM). ``staged`` is set when the load is
 complete. The switch happens at the first slot whose count n satisfies n - S >= 0, taken as a
-signed 48-bit difference with S the armed count, while ``staged`` is set. At that slot every beam
-takes its staged word and its accumulator restarts from the word's phase, ``armed`` is cleared and
-the active pointing becomes the armed one. If n differs from S the switch is late and ``late`` is
+signed 48-bit difference with S the armed count, while ``armed`` and ``staged`` are both set. At
+that slot every beam takes its staged word and its accumulator restarts from the word's phase,
+``armed`` and ``staged`` are cleared and the active pointing becomes the armed one. If n differs from S the switch is late and ``late`` is
 set.
 
 .. list-table:: Requests that meet

@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reading concrete cases
+through it. A second reading of the plan added cases R2-1 to R2-4. Each row gives the failing case,
+its severity, the fix now in the specification, and the testbench run or flow run that covers it.
+Testbench runs are named by their ``+test=`` value (``tb/gsbf_tb.sv``).
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - OP-1
+     - One extra broadcast or feed stage, or one extra partial-sum stage on one tile, makes a beam
+       read the wrong sample or adds beam u of one tile to beam u + 8 of another.
+     - serious
+     - Stages are added only in balanced sets. The tile registers every input and output, and the
+       core carries a slot tag that is balanced against the data path.
+     - ``datapath``: samples back to back, second-cycle beams at taps 0 and 7, every beat against
+       the model
+   * - OP-2
+     - With ``bo_ready`` high the first enabled edge loads stale SRAM output, and a framer that waits
+       for ``bo_valid`` never drains.
+     - serious
+     - Address 0 is read when the bank becomes full, the SRAM output stage keeps a valid bit, and
+       the read register loads on valid and (``bo_ready`` or not ``bo_valid``).
+     - ``drain``: ``bo_ready`` held high, and a sink that raises ``bo_ready`` only after
+       ``bo_valid``, every beat of the first frames checked
+   * - OP-3
+     - A long stall let frame F+2 overwrite a full frame F that was not yet draining.
+     - minor
+     - A bank is free only when empty. A frame whose bank is full or draining is dropped and
+       counted.
+     - ``backpressure``: drops, the drop count and every delivered frame
+   * - OP-4
+     - Reading the 48-bit sample count in halves across a carry gives a count 2^32 off.
+     - minor
+     - Reading the low word captures the high word.
+     - ``ahb``: the captured high word is checked against the low word read before it
+   * - OP-5
+     - At 6 or 7 beam units the low output SRAM would hold beams of both cycles.
+     - minor
+     - The low half holds the first cycle's beams and the high half the second cycle's.
+     - model and testbench index beams by ``BEAM_UNITS``
+   * - OP-6
+     - An element phase just below one turn rounds to eight eighths and must give k = 0.
+     - minor
+     - The phase index is taken modulo 8.
+     - ``datapath``: element phases just below one turn
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LE-1
+     - A reset of one side clears the held transfer that the other side is capturing.
+     - serious
+     - Held address, data, direction and read data have no reset. Only request, acknowledge and
+       state flops are reset.
+     - ``core_reset`` and ``ahb_reset``: each reset alone in each cycle of a write and of a read
+   * - LE-2
+     - A lone beat or a reset between beats pairs with a stale beat 0 and issues overlapping slots.
+     - serious
+     - A held flag set by ``smp_first`` and cleared at slot issue and by reset. A beat 1 without
+       it, or a repeated ``smp_first``, is a counted framing error.
+     - ``framing``
+   * - LE-3
+     - ``bo_valid`` waits for ``bo_ready``.
+     - serious
+     - As OP-2.
+     - ``drain``
+   * - LE-4
+     - A dropped frame is invisible at the port, so the framer stamps every later frame early.
+     - serious
+     - ``bo_frame`` carries the frame number on every beat.
+     - ``backpressure``: ``bo_frame`` across a drop
+   * - LE-5
+     - The switch compares against a live count written in two halves, and a pointing write during
+       the load mixes two pointings.
+     - serious
+     - Arming copies the next pointing and the switch count. Comparison and load use the copy, and
+       arming again restarts the load.
+     - ``pointing``: registers rewritten while armed, re-arm mid-load, count already past, arm too
+       late for the load
+   * - LE-6
+     - A short core reset lets the core perform a request already answered ERROR.
+     - minor
+     - The core accepts a request only after seeing it low since its reset ended, and the
+       ``rst_n`` minimum length covers the AHB side's reaction.
+     - ``core_reset`` and ``reset_min``: ``rst_n`` at its minimum length in each cycle of a
+       transfer, and an access in the first cycle after each reset
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BU-1
+     - Tile area was underestimated, leaving no room for the output SRAMs.
+     - serious
+     - Tile area estimated at 0.78 to 0.95 mm2, shared row and column terms for the tap and phase
+       adders, outline from the first synthesis.
+     - first synthesis cell and area counts per unit (Gingersnap-BF plan, Sizes)
+   * - BU-2
+     - Core utilization was undefined, and the outline did not meet it.
+     - serious
+     - Core utilization is the core's own cells over the area left by tiles, channels, SRAMs and
+       halos. The bands are sized to 52% of it.
+     - floorplan check in CI on the placed core
+   * - BU-3
+     - The northern weight SRAMs of a 2 x 2 block cannot escape.
+     - serious
+     - A placement channel of at least 100 um between the two rows holds the northern pair's
+       registers.
+     - first core placement and global route
+   * - BU-4
+     - Metal5 straps run parallel to the rotated output SRAMs' Metal4 supply stripes and miss them.
+     - serious
+     - A macro grid of vertical TopMetal1 straps with stacked vias over the rotated SRAMs.
+     - core power grid run, and the sign-off grid and macros checks
+   * - BU-5
+     - A uniform strap pitch can miss the VDD! band of a weight SRAM.
+     - minor
+     - One strap in each band, VDD! (y 0 to 38.8 um) and VDDARRAY! (y 45.5 to 118.8 um).
+     - sign-off grid check
+   * - BU-6
+     - An SRAM read leaves about 1 ns to reach the west band.
+     - minor
+     - The AHB read word is registered beside the SRAMs.
+     - core placed timing
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - ``rst_n`` falling just before a ``clk`` edge clears the flops that drive a weight SRAM inside
+       its setup window, so a stored pointing can be damaged without any flag.
+     - serious
+     - The core enters reset on ``clk`` edges, through a synchronizer, so every SRAM input changes
+       only after an edge and is timed. The weight memory keeps its contents across ``rst_n``.
+     - ``core_reset``: ``rst_n`` during a pointing load and during AHB weight writes, then every
+       weight read back and a pointing armed and checked. The reset-to-SRAM paths are timed by the
+       sign-off timing checks.
+   * - R2-2
+     - The beam output budget leaves about 2.3 ns from the clock edge, and a clock trunk from the
+       west edge plus the tile insertion delay would use most of it.
+     - serious
+     - The port budgets count from the mean clock arrival at the registers, not from the ``clk``
+       pin, so the insertion delay is not part of them. What remains is the skew of the port
+       registers against that mean.
+     - sign-off clocks check (port registers within 3% of the period or 500 ps of the mean) and
+       output slack after the clock tree
+   * - R2-3
+     - An arm performed in the cycle in which the previous switch is due can lose either pointing.
+     - minor
+     - The due switch completes with the old staged words, and the new arm is kept.
+     - ``pointing``: an arm written to land on the switch slot, both outcomes checked against the
+       model
+   * - R2-4
+     - ``enable`` has no defined effect on the sample count, so frame numbers and switch counts are
+       ambiguous, and clearing it mid-frame is open.
+     - minor
+     - The count, the history and the phases advance with every slot regardless of ``enable``. A
+       frame starts only at a multiple of 256 with ``enable`` set, and a started frame completes.
+     - ``enable``
