@@ -373,7 +373,9 @@ advance with every slot, whatever ``enable`` is. The results go to two output ba
 - A started frame always completes, even if ``enable`` is cleared during it.
 - A bank is full when its frame's last slot has been written. Full banks are sent in the order in
   which they filled, each as 256 beats in slot order.
-- A bank is empty again once its last beat is loaded into the output register.
+- A bank is empty again once its last beat is loaded into the output register. A frame start is
+  decided at the edge that issues its first slot, from the bank states before that edge, so a bank
+  whose last beat loads at that same edge is still busy.
 
 With no backpressure the stream keeps up with the input, one frame of 256 beats for every 512
 ``clk`` cycles at the full sample rate. A frame that is dropped never appears at the port, and
