@@ -51,8 +51,9 @@ the second ``hclk`` edge after the rise. The core keeps its registers and goes o
 request that the core had already taken is completed inside the core (the held address, data and
 direction have no reset), and its answer is discarded. While the AHB side is in reset,
 ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is accepted: an address phase
-sampled in reset, or at the first ``hclk`` edge after ``hresetn`` rises, is ignored, nothing is
-written, and its data phase completes at once with OKAY and read data 0. After reset the AHB side
+sampled in reset, or at one of the first three ``hclk`` edges after ``hresetn`` rises, is ignored,
+nothing is written, and its data phase completes at once with OKAY and read data 0. The first
+transfer taken is the one sampled at the fourth edge. After reset the AHB side
 raises no new request until the core's acknowledge from any earlier request has fallen.
 
 .. list-table:: Minimum reset lengths
@@ -511,7 +512,8 @@ set.
      - no effect until the next arm
    * - an arm performed in the cycle in which the previous arm's switch is due
      - the due switch completes with the old staged words, and the new arm is kept: ``armed`` is set,
-       ``staged`` is clear and the new load starts
+       ``staged`` is clear and the new load starts. ``late`` is cleared by the arm, so a late
+       switch in that cycle is not reported.
    * - a new frame whose bank is full or draining
      - the frame is dropped and counted (see Frames)
    * - ``SAMPLE_COUNT_LO`` and ``SAMPLE_COUNT_HI`` read across a carry
