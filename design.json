@@ -61,7 +61,10 @@
       "+test=framing",
       "+test=crossing",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=crossing +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
