@@ -155,3 +155,136 @@ chains and a share of the core's ``clk`` flops, one more for ``clk`` flops, and 
 The core has a self-checking testbench written from the interface note against a bit-exact
 reference model. It tests each tile where it stands. Its workload run prints
 ``FIGURE beams_per_cycle`` over whole frames at steady state, where 16 beams every 2 cycles is 8.0.
+
+Sizes
+-----
+
+Cells and areas below are from the first synthesis of the full design (``make synth-tile`` and
+``make synth-core``, ``flow/synth.tcl``, slow corner, 7.142 ns), before scan and placement repair.
+Buffers are those that ABC inserts, which the flow removes before placement.
+
+.. list-table:: Tile at 8 beam units
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - cells
+     - ABC buffers
+     - cells without them
+     - area (um2)
+   * - ``gsbf_history``
+     - 1
+     - 13,056
+     - 1,088
+     - 11,968
+     - 137,171
+   * - ``gsbf_beam_unit``
+     - 8
+     - 24,990
+     - 1,199
+     - 23,791
+     - 290,736
+   * - tile top (input and output registers)
+     - 1
+     - 504
+     - 0
+     - 504
+     - 25,131
+   * - total
+     -
+     - 38,550
+     - 2,287
+     - 36,263
+     - 453,038
+
+.. list-table:: Core's own logic
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - ABC buffers
+     - cells without them
+     - area (um2)
+   * - ``gsbf_ahb_slave``
+     - 245
+     - 8
+     - 237
+     - 6,272
+   * - ``gsbf_regs``
+     - 928
+     - 53
+     - 875
+     - 14,121
+   * - ``gsbf_weight_mem``
+     - 1,731
+     - 28
+     - 1,703
+     - 59,262
+   * - ``gsbf_pointing``
+     - 6,973
+     - 522
+     - 6,451
+     - 126,456
+   * - ``gsbf_sample_in``
+     - 1,687
+     - 73
+     - 1,614
+     - 39,403
+   * - ``gsbf_combine``
+     - 4,167
+     - 111
+     - 4,056
+     - 69,603
+   * - ``gsbf_out_buffer``
+     - 1,391
+     - 82
+     - 1,309
+     - 25,240
+   * - core top
+     - 7
+     - 0
+     - 7
+     - 250
+   * - total
+     - 17,129
+     - 877
+     - 16,252
+     - 340,609
+
+The core's own count is close to the 15,000 cells of the estimate. The tile is about twice the
+estimate of 18,000 cells, and its area (453,000 um2) lies inside the 420,000 to 510,000 um2 that
+the unit list gave. Most of the difference in count is the mapping: the delay-oriented ABC script
+builds the history read multiplexers and the tap adders from many small cells. Yosys's default
+ABC script gave 23,277 cells and 396,858 um2 for the same tile, with the tap stage at about 80% of
+the period before wires and derates.
+
+``BEAM_UNITS`` was tried at 6, 7 and 8 with the flow's synthesis script.
+
+.. list-table:: Tile size by beam units
+   :header-rows: 1
+
+   * - ``BEAM_UNITS``
+     - beams
+     - cells
+     - cells without ABC buffers
+     - area (um2)
+   * - 6
+     - 12
+     - 29,166
+     - 27,398
+     - 347,646
+   * - 7
+     - 14
+     - 33,854
+     - 31,823
+     - 400,320
+   * - 8
+     - 16
+     - 38,164
+     - 35,976
+     - 442,920
+
+Six beam units come nearest the 18,000-cell estimate, but they form 12 beams, 6.0 beams per cycle,
+where the requirements ask for 16 beams every two cycles (8.0 beams per cycle). We therefore keep
+``BEAM_UNITS`` at 8, the smallest value that keeps the function. The counts at 6 and 7 come from
+runs of the same script on a copy of the package with the value changed.

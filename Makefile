@@ -1,0 +1,147 @@
+# Every stage goes through flow/stage.sh, which skips it while its command line and the content
+# of its inputs are unchanged. The targets are therefore phony and always run in order.
+
+# KIT
+# Standard cells come from the ORFS platform, which is what sign-off reads.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
+SRAM_LIB_SLOW := $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_TYP := $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_LIB_FAST := $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+KIT_FILES := $(TECH_LEF) $(SC_LEF) $(LIB_SLOW)
+
+# TOOLS
+# Six threads for OpenROAD and for read_slang. Global placement and repair results depend on
+# the count, so it is fixed here. This Yosys runs ABC in one process.
+THREADS := 6
+export TMPDIR := /tmp
+STAGE := @bash flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys -c
+PYTHON := $(or $(PYTHON_EXE),python3)
+
+# SOURCES
+RTL := rtl/gsbf_pkg.sv $(filter-out rtl/gsbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_SDC := constraints/gsbf_tile_func.sdc
+TILE_DIR := build/gsbf_tile
+CORE_DIR := build/gsbf_core
+
+# SYNTHESIS
+CLOCK_PERIOD_PS := 7142
+SYNTH_ENV = env DESIGN=$(1) OUT_DIR=$(2) UNITS="$(3)" BLACKBOXES="$(4)" RTL="$(RTL)" \
+  LIB_SLOW=$(LIB_SLOW) MACRO_LIBS_SLOW="$(SRAM_LIB_SLOW)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+  THREADS=$(THREADS)
+CORE_UNITS := gsbf_ahb_slave gsbf_regs gsbf_weight_mem gsbf_pointing gsbf_sample_in \
+  gsbf_combine gsbf_out_buffer
+
+# FLOORPLAN
+TILE_UTILIZATION := 54
+TILE_ASPECT_RATIO := 2.1
+TILE_CORE_MARGIN := 7.5
+
+# POWER GRID
+TILE_STRAP_WIDTH := 2.0
+TILE_STRAP_PITCH := 75.6
+
+# PLACEMENT
+TILE_PLACE_DENSITY := 0.62
+TILE_HISTORY_SPREAD := 1.25
+TILE_SETUP_MARGIN := 0.15
+
+TILE_ROUTING_LAYERS := Metal2-Metal4
+
+TILE_ENV = env DESIGN=gsbf_tile OUT_DIR=$(TILE_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS= \
+  LIB_SLOW=$(LIB_SLOW) LIB_TYP=$(LIB_TYP) LIB_FAST=$(LIB_FAST) \
+  MACRO_LIBS_SLOW= MACRO_LIBS_TYP= MACRO_LIBS_FAST= SDC=$(TILE_SDC) \
+  ROUTING_LAYERS=$(TILE_ROUTING_LAYERS)
+TILE_INPUTS = flow/common.tcl $(TILE_SDC) $(KIT_FILES)
+
+.PHONY: all synth-tile floorplan-tile scan-tile pdn-tile global-place-tile repair-tile \
+  place-tile abstract-tile image-tile congestion-tile synth-core ci-flow check-floorplan
+
+all: synth-core abstract-tile image-tile congestion-tile
+
+# GSBF_TILE
+synth-tile:
+	$(STAGE) synth $(TILE_DIR) "$(TILE_DIR)/1_synth.v" "flow/synth.tcl $(RTL) $(LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	  $(call SYNTH_ENV,gsbf_tile,$(TILE_DIR),gsbf_history gsbf_beam_unit,) \
+	  $(YOSYS) flow/synth.tcl
+
+floorplan-tile: synth-tile
+	$(STAGE) floorplan $(TILE_DIR) "$(TILE_DIR)/2_1_floorplan.odb" \
+	  "flow/tile/floorplan.tcl $(TILE_INPUTS) $(TILE_DIR)/1_synth.v" \
+	  $(TILE_ENV) UTILIZATION=$(TILE_UTILIZATION) ASPECT_RATIO=$(TILE_ASPECT_RATIO) \
+	  CORE_MARGIN=$(TILE_CORE_MARGIN) $(OPENROAD) flow/tile/floorplan.tcl
+
+scan-tile: floorplan-tile
+	$(STAGE) scan $(TILE_DIR) "$(TILE_DIR)/2_2_scan.odb" \
+	  "flow/tile/scan.tcl $(TILE_INPUTS) $(TILE_DIR)/2_1_floorplan.odb" \
+	  $(TILE_ENV) $(OPENROAD) flow/tile/scan.tcl
+
+pdn-tile: scan-tile
+	$(STAGE) pdn $(TILE_DIR) "$(TILE_DIR)/2_3_pdn.odb" \
+	  "flow/tile/pdn.tcl $(TILE_INPUTS) $(TILE_DIR)/2_2_scan.odb" \
+	  $(TILE_ENV) STRAP_WIDTH=$(TILE_STRAP_WIDTH) STRAP_PITCH=$(TILE_STRAP_PITCH) \
+	  $(OPENROAD) flow/tile/pdn.tcl
+
+global-place-tile: pdn-tile
+	$(STAGE) global_place $(TILE_DIR) "$(TILE_DIR)/3_1_global_place.odb" \
+	  "flow/tile/global_place.tcl $(TILE_INPUTS) $(TILE_DIR)/2_3_pdn.odb" \
+	  $(TILE_ENV) PLACE_DENSITY=$(TILE_PLACE_DENSITY) HISTORY_SPREAD=$(TILE_HISTORY_SPREAD) \
+	  $(OPENROAD) flow/tile/global_place.tcl
+
+repair-tile: global-place-tile
+	$(STAGE) repair $(TILE_DIR) "$(TILE_DIR)/3_2_repair.odb" \
+	  "flow/tile/repair.tcl $(TILE_INPUTS) $(TILE_DIR)/3_1_global_place.odb" \
+	  $(TILE_ENV) SETUP_MARGIN=$(TILE_SETUP_MARGIN) $(OPENROAD) flow/tile/repair.tcl
+
+place-tile: repair-tile
+	$(STAGE) detail_place $(TILE_DIR) "$(TILE_DIR)/3_place.odb $(TILE_DIR)/3_place.def" \
+	  "flow/tile/detail_place.tcl $(TILE_INPUTS) $(TILE_DIR)/3_2_repair.odb" \
+	  $(TILE_ENV) $(OPENROAD) flow/tile/detail_place.tcl
+
+# The timing views are written one corner a session, since with several corners loaded the
+# fast view takes the slow clock-to-output.
+abstract-tile: place-tile
+	$(STAGE) abstract_lef $(TILE_DIR) "$(TILE_DIR)/gsbf_tile.lef" \
+	  "flow/tile/abstract.tcl $(TILE_INPUTS) $(TILE_DIR)/3_place.odb" \
+	  $(TILE_ENV) CORNER=slow VIEW=lef $(OPENROAD) flow/tile/abstract.tcl
+	@for corner in slow typ fast; do \
+	  bash flow/stage.sh abstract_$$corner $(TILE_DIR) "$(TILE_DIR)/gsbf_tile_$$corner.lib" \
+	    "flow/tile/abstract.tcl $(TILE_INPUTS) $(LIB_TYP) $(LIB_FAST) $(TILE_DIR)/3_place.odb" \
+	    $(TILE_ENV) CORNER=$$corner VIEW=lib $(OPENROAD) flow/tile/abstract.tcl || exit 1; \
+	done
+
+image-tile: place-tile
+	$(STAGE) image $(TILE_DIR) "$(TILE_DIR)/reports/place.png" \
+	  "flow/image.py $(TECH_LEF) $(SC_LEF) $(TILE_DIR)/3_place.def" \
+	  env TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS= \
+	  $(PYTHON) flow/image.py $(TILE_DIR)/3_place.def $(TILE_DIR)/reports/place.png
+
+congestion-tile: place-tile
+	$(STAGE) congestion $(TILE_DIR) "$(TILE_DIR)/reports/congestion.txt" \
+	  "flow/tile/congestion.tcl $(TILE_INPUTS) $(TILE_DIR)/3_place.odb" \
+	  $(TILE_ENV) MAX_USAGE=90 $(OPENROAD) flow/tile/congestion.tcl
+
+# The CI run stops at global placement, whose stage fails on an unconstrained endpoint, an
+# SDC name that matches nothing, an illegal macro or a supply pin off its net.
+ci-flow: global-place-tile
+
+# The placed levels against the floorplan and scan targets, with the flow's own settings.
+check-floorplan:
+	env TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_ROUTING_LAYERS=$(TILE_ROUTING_LAYERS) \
+	  $(OPENROAD) flow/check_floorplan.tcl
+
+# GSBF_CORE
+synth-core:
+	$(STAGE) synth $(CORE_DIR) "$(CORE_DIR)/1_synth.v" \
+	  "flow/synth.tcl $(RTL) $(LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	  $(call SYNTH_ENV,gsbf_core,$(CORE_DIR),$(CORE_UNITS),gsbf_tile) \
+	  $(YOSYS) flow/synth.tcl

@@ -1,0 +1,156 @@
+source $::env(FLOW_DIR)/common.tcl
+read_design $out_dir/2_3_pdn.odb
+
+# PLACEMENT REGIONS
+# The history file takes a band across the middle of the core, the first half of the beam units
+# the band above it and the second half the band below, in the order of their partial-sum pins.
+# Each unit's broadcast registers join its band, so that the southern units take the long
+# wire from the north pins on the input side, where the path has no logic. Each band gets its
+# share of the core height by cell area, the history band more by the spread factor, since its
+# read multiplexers need more wiring than any other logic. The strips left at the north and
+# south edges take the rest, the feed registers and the port buffers.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set names [lmap inst [$block getInsts] {$inst getName}]
+set unit_names [lsearch -all -inline -regexp $names {^g_unit\\?\[[0-9]+\\?\]\.}]
+set unit_count [llength [lsort -unique [lmap name $unit_names {regsub {\..*} $name {}}]]]
+set broadcast_count [llength [lsearch -all -regexp $names {^broadcast\\?\[[0-9]+\\?\]_reg$}]]
+set broadcast_bits [expr {$broadcast_count / $unit_count}]
+set members {history {} north {} south {}}
+set areas {history 0 north 0 south 0 rest 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_history.* $name]} {
+    set band history
+  } elseif {[regexp {^g_unit\\?\[([0-9]+)\\?\]\.} $name -> unit]} {
+    set band [expr {$unit < $unit_count / 2 ? "north" : "south"}]
+  } elseif {[regexp {^broadcast\\?\[([0-9]+)\\?\]_reg$} $name -> bit]} {
+    set band [expr {$bit / $broadcast_bits < $unit_count / 2 ? "north" : "south"}]
+  } else {
+    set band rest
+  }
+  set master [$inst getMaster]
+  dict incr areas $band [expr {[$master getWidth] * [$master getHeight]}]
+  if {$band ne "rest"} {
+    dict lappend members $band $inst
+  }
+}
+dict for {band cells} $members {
+  if {![llength $cells]} {
+    utl::error FLW 30 "no cells found for the $band region"
+  }
+}
+
+dict set areas history [expr {$::env(HISTORY_SPREAD) * [dict get $areas history]}]
+set total_area [tcl::mathop::+ {*}[dict values $areas]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [expr {[$core dy] / $row_height}]
+set strip_rows [expr {int(round($rows * [dict get $areas rest] / $total_area / 2))}]
+set top [expr {[$core yMax] - $strip_rows * $row_height}]
+foreach band {north history south} {
+  set band_rows [expr {int(round($rows * [dict get $areas $band] / $total_area))}]
+  set bottom [expr {$top - $band_rows * $row_height}]
+  set region [odb::dbRegion_create $block $band]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] $bottom [$core xMax] $top
+  set group [odb::dbGroup_create $region $band]
+  foreach inst [dict get $members $band] {
+    $group addInst $inst
+  }
+  odb::dbStringProperty_create $block "${band}_region" \
+    [list [$core xMin] $bottom [$core xMax] $top]
+  puts [format "region %-8s %6d cells, y %.2f to %.2f um" $band \
+    [llength [dict get $members $band]] [expr {double($bottom) / $units}] [expr {double($top) / $units}]]
+  set top $bottom
+}
+
+# GLOBAL PLACEMENT
+# Timing-driven mode stopped in its resizer on this design (RSZ-2008, wire step options empty),
+# so placement is driven by wire length and routability, and timing is repaired after it.
+global_placement -density $::env(PLACE_DENSITY) -routability_driven
+
+# The bands only guide global placement. The detailed placer takes every region as a fence,
+# and repair buffers for the bands' nets land inside them, so the regions go now. Their boxes
+# stay as block properties for the congestion check.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# SCAN CHAINS
+# Two chains on the RTL's own scan ports, stitched in placement order. The RTL ties the outputs
+# low, through a buffer from synthesis, so that tie-off goes first and leaves the port's net
+# without a driver.
+proc remove_tie_off {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_tielo"} {
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      return
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      utl::error FLW 31 "[$net getName] is driven by [$driver getName] ($master), not a tie-off"
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    if {[llength [$input getITerms]] > 1} {
+      return
+    }
+    set net $input
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    remove_tie_off [$bterm getNet]
+  }
+}
+set_dft_config -max_chains 2 -clock_mixing no_mix -scan_enable_name_pattern scan_en \
+  -scan_in_name_pattern {scan_in[{}]} -scan_out_name_pattern {scan_out[{}]}
+report_dft_config
+tee -quiet -file $reports/scan_chains.txt {report_dft_plan -verbose}
+execute_dft_plan
+
+# Port buffers come after stitching, so that the scan ports get theirs too. Stitching leaves
+# the scan outputs' old nets behind with nothing on them, and those go.
+buffer_ports
+global_connect
+set empty_nets {}
+foreach net [$block getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && ![$net isSpecial]} {
+    lappend empty_nets $net
+  }
+}
+foreach net $empty_nets {
+  odb::dbNet_destroy $net
+}
+
+# CHECKS
+estimate_parasitics -placement
+check_constraints
+check_supplies
+check_macros
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+report_utilization global_place
+save_stage 3_1_global_place
