@@ -41,8 +41,12 @@ CORE_UNITS := gsbf_ahb_slave gsbf_regs gsbf_weight_mem gsbf_pointing gsbf_sample
   gsbf_combine gsbf_out_buffer
 
 # FLOORPLAN
+# The tile's outline is sized for its placed cell area. Scan replacement, port buffers and
+# repair grew the first placed tile to 1.163 times its synthesized area (508,163 um2 from
+# 436,432), so the core holds that much at the target utilization.
 TILE_UTILIZATION := 54
-TILE_ASPECT_RATIO := 2.1
+TILE_PLACED_GROWTH := 1.163
+TILE_ASPECT_RATIO := 2.0
 TILE_CORE_MARGIN := 7.5
 
 # POWER GRID
@@ -50,8 +54,12 @@ TILE_STRAP_WIDTH := 2.0
 TILE_STRAP_PITCH := 75.6
 
 # PLACEMENT
-TILE_PLACE_DENSITY := 0.62
-TILE_HISTORY_SPREAD := 1.25
+# The target must stay well above each band's utilization with the placer's pin-density
+# allowance, since unit bands at 0.61 under a target of 0.62 diverged (GPL-0305). The history
+# band is held lower by a partial blockage that leaves 0.52 / 0.70 of its sites open.
+TILE_PLACE_DENSITY := 0.70
+TILE_HISTORY_SPREAD := 1.35
+TILE_HISTORY_DENSITY := 0.52
 TILE_SETUP_MARGIN := 0.15
 
 TILE_ROUTING_LAYERS := Metal2-Metal4
@@ -77,8 +85,9 @@ synth-tile:
 floorplan-tile: synth-tile
 	$(STAGE) floorplan $(TILE_DIR) "$(TILE_DIR)/2_1_floorplan.odb" \
 	  "flow/tile/floorplan.tcl $(TILE_INPUTS) $(TILE_DIR)/1_synth.v" \
-	  $(TILE_ENV) UTILIZATION=$(TILE_UTILIZATION) ASPECT_RATIO=$(TILE_ASPECT_RATIO) \
-	  CORE_MARGIN=$(TILE_CORE_MARGIN) $(OPENROAD) flow/tile/floorplan.tcl
+	  $(TILE_ENV) UTILIZATION=$(TILE_UTILIZATION) PLACED_GROWTH=$(TILE_PLACED_GROWTH) \
+	  ASPECT_RATIO=$(TILE_ASPECT_RATIO) CORE_MARGIN=$(TILE_CORE_MARGIN) \
+	  $(OPENROAD) flow/tile/floorplan.tcl
 
 scan-tile: floorplan-tile
 	$(STAGE) scan $(TILE_DIR) "$(TILE_DIR)/2_2_scan.odb" \
@@ -95,6 +104,7 @@ global-place-tile: pdn-tile
 	$(STAGE) global_place $(TILE_DIR) "$(TILE_DIR)/3_1_global_place.odb" \
 	  "flow/tile/global_place.tcl $(TILE_INPUTS) $(TILE_DIR)/2_3_pdn.odb" \
 	  $(TILE_ENV) PLACE_DENSITY=$(TILE_PLACE_DENSITY) HISTORY_SPREAD=$(TILE_HISTORY_SPREAD) \
+	  HISTORY_DENSITY=$(TILE_HISTORY_DENSITY) \
 	  $(OPENROAD) flow/tile/global_place.tcl
 
 repair-tile: global-place-tile
@@ -121,9 +131,9 @@ abstract-tile: place-tile
 
 image-tile: place-tile
 	$(STAGE) image $(TILE_DIR) "$(TILE_DIR)/reports/place.png" \
-	  "flow/image.py $(TECH_LEF) $(SC_LEF) $(TILE_DIR)/3_place.def" \
+	  "flow/tile/image.py $(TECH_LEF) $(SC_LEF) $(TILE_DIR)/3_place.def" \
 	  env TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS= \
-	  $(PYTHON) flow/image.py $(TILE_DIR)/3_place.def $(TILE_DIR)/reports/place.png
+	  $(PYTHON) flow/tile/image.py $(TILE_DIR)/3_place.def $(TILE_DIR)/reports/place.png
 
 congestion-tile: place-tile
 	$(STAGE) congestion $(TILE_DIR) "$(TILE_DIR)/reports/congestion.txt" \
@@ -136,7 +146,8 @@ ci-flow: global-place-tile
 
 # The placed levels against the floorplan and scan targets, with the flow's own settings.
 check-floorplan:
-	env TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_ROUTING_LAYERS=$(TILE_ROUTING_LAYERS) \
+	env TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_PLACED_GROWTH=$(TILE_PLACED_GROWTH) \
+	  TILE_ROUTING_LAYERS=$(TILE_ROUTING_LAYERS) \
 	  $(OPENROAD) flow/check_floorplan.tcl
 
 # GSBF_CORE

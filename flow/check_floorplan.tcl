@@ -1,13 +1,20 @@
 # SETTINGS
 set root [file normalize [file join [file dirname [info script]] ..]]
-set tile_database [expr {[info exists ::env(TILE_PLACED)] ? $::env(TILE_PLACED) : "build/gsbf_tile/3_1_global_place.odb"}]
+set tile_database [expr {[file exists $root/build/gsbf_tile/3_place.odb] ? "build/gsbf_tile/3_place.odb" : "build/gsbf_tile/3_1_global_place.odb"}]
+if {[info exists ::env(TILE_PLACED)]} {
+  set tile_database $::env(TILE_PLACED)
+}
 set tile_floorplan [expr {[info exists ::env(TILE_FLOORPLAN)] ? $::env(TILE_FLOORPLAN) : "build/gsbf_tile/2_1_floorplan.odb"}]
 set core_database [expr {[info exists ::env(CORE_PLACED)] ? $::env(CORE_PLACED) : "build/gsbf_core/3_place.odb"}]
 set core_floorplan [expr {[info exists ::env(CORE_FLOORPLAN)] ? $::env(CORE_FLOORPLAN) : "build/gsbf_core/2_1_floorplan.odb"}]
 
-# Placed utilization may reach 64%. On four routing layers a final 68% has routed clean and
-# 74% has not, and the clock tree and the repairs after it add about 4 points.
-set placed_bar_pct 64.0
+# The tile's placed cells may exceed its target by one point. Its outline is sized for the
+# expected placed area, and the repair growth moves from run to run by less than that. The
+# core's outline follows from the tiles and SRAMs, so its own cells are held only below what
+# routes: a final 68% has routed clean on four layers and 74% has not, and the clock tree and
+# the repairs after it add about 4 points.
+set tile_placed_tolerance 1.0                   ;# points over the target
+set core_placed_bar_pct 64.0
 set sizing_tolerance 0.5                        ;# points, from rounding the outline to rows and sites
 set tile_channel_um 30.0                        ;# at most, between neighbouring tiles
 set sram_channel_um 100.0                       ;# at least, between facing SRAM rows or columns
@@ -395,20 +402,29 @@ proc free_area {block} {
   return [expr {[area_um2 $block $core] - [union_area $reserved]}]
 }
 
-# The tile's outline is sized from its own cells, so its floorplan must meet the target. The
-# core's outline follows from the tiles and SRAMs, so it may come out below the target.
-proc check_utilization {level database floorplan target setting {sized_from_cells 1}} {
-  global placed_bar_pct sizing_tolerance
+# The tile's outline is sized from its own cells times the expected growth to placement, so
+# its floorplan must meet the target with that growth. The core's outline follows from the
+# tiles and SRAMs, so it may come out below the target.
+proc check_utilization {level database floorplan target setting placed_bar growth {sized_from_cells 1}} {
+  global sizing_tolerance
   result $level utilization/setting [expr {[string is double -strict $setting] && $setting == $target}] \
     "the flow sizes the floorplan at '$setting'%, target $target%"
+  if {$sized_from_cells} {
+    set known [expr {[string is double -strict $growth] && $growth >= 1.0 && $growth <= 1.3}]
+    result $level utilization/growth $known \
+      "the flow sizes the outline for '$growth' times the synthesized area, 1.0 to 1.3 expected"
+    if {!$known} {
+      set growth 1.0
+    }
+  }
   set block [[$database getChip] getBlock]
   set free [free_area $block]
   set cells [cell_area $block]
   set percent [expr {100.0 * $cells / $free}]
   set scan_points [expr {100.0 * [scan_growth $database $block] / $free}]
-  result $level utilization/placed [expr {$percent <= $placed_bar_pct}] [format \
+  result $level utilization/placed [expr {$percent <= $placed_bar}] [format \
     "%.1f%% (%.0f um2 of cells in %.0f um2, %.1f points of it from scan flops), at most %.1f%%" \
-    $percent $cells $free $scan_points $placed_bar_pct]
+    $percent $cells $free $scan_points $placed_bar]
 
   if {![file exists $floorplan]} {
     result $level utilization/floorplan 0 "no floorplan database $floorplan"
@@ -416,11 +432,11 @@ proc check_utilization {level database floorplan target setting {sized_from_cell
   }
   set sized [load $floorplan]
   set sized_block [[$sized getChip] getBlock]
-  set sized_percent [expr {100.0 * [cell_area $sized_block] / [free_area $sized_block]}]
+  set sized_percent [expr {100.0 * $growth * [cell_area $sized_block] / [free_area $sized_block]}]
   set low [expr {$sized_from_cells ? $target - $sizing_tolerance : 0.0}]
   result $level utilization/floorplan [expr {$sized_percent >= $low && $sized_percent <= $target + $sizing_tolerance}] \
-    [format "the synthesized cells fill %.1f%% of the floorplan, target %.1f%% %s %.1f" $sized_percent $target \
-    [expr {$sized_from_cells ? "within" : "or less, plus"}] $sizing_tolerance]
+    [format "the floorplan's cells times %.3f fill %.1f%% of it, target %.1f%% %s %.1f" $growth \
+    $sized_percent $target [expr {$sized_from_cells ? "within" : "or less, plus"}] $sizing_tolerance]
   odb::dbDatabase_destroy $sized
 }
 
@@ -769,7 +785,8 @@ set tile_chains {}
 if {[file exists $tile_database]} {
   set tile [load $tile_database]
   puts "gsbf_tile: $tile_database"
-  guarded gsbf_tile utilization check_utilization gsbf_tile $tile $tile_floorplan 54.0 [setting TILE_UTILIZATION]
+  guarded gsbf_tile utilization check_utilization gsbf_tile $tile $tile_floorplan 54.0 \
+    [setting TILE_UTILIZATION] [expr {54.0 + $tile_placed_tolerance}] [setting TILE_PLACED_GROWTH]
   guarded gsbf_tile pins check_pins gsbf_tile $tile {bc_* north fd_* south ps_* east clk west rst_n west tile_q* west scan_* west}
   guarded gsbf_tile macros check_no_macros gsbf_tile $tile
   set tile_chains [guarded gsbf_tile scan check_scan gsbf_tile $tile 2 {}]
@@ -787,7 +804,8 @@ if {[file exists $core_database]} {
   if {[string is double -strict $halo]} {
     set sram_halo_um $halo
   }
-  guarded gsbf_core utilization check_utilization gsbf_core $core $core_floorplan 52.0 [setting CORE_UTILIZATION] 0
+  guarded gsbf_core utilization check_utilization gsbf_core $core $core_floorplan 52.0 \
+    [setting CORE_UTILIZATION] $core_placed_bar_pct 1.0 0
   guarded gsbf_core pins check_pins gsbf_core $core {smp_* south bo_* east ahb_* west clk west hclk west rst_n west hresetn west scan_* west test_mode west}
   guarded gsbf_core macros check_core_macros gsbf_core $core
   set lengths [lmap {name chain} $tile_chains {lindex $chain 1}]

@@ -8,17 +8,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 check_constraints
 
 # OUTLINE
-# The core holds the synthesized cell area at the target utilization, with the height about
-# twice the width so that the beam units fit in two stacks of bands on either side of the
-# history file.
+# The core holds the expected placed cell area at the target utilization, with the height
+# about twice the width so that the beam units fit in two stacks of bands on either side of
+# the history file. The placed area is the synthesized area times the growth that scan, port
+# buffers and repair gave the last placed tile.
 set utilization [expr {$::env(UTILIZATION) / 100.0}]
+set growth $::env(PLACED_GROWTH)
 set aspect $::env(ASPECT_RATIO)
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {$site_width * ceil($::env(CORE_MARGIN) / $site_width)}]
 set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN) / $row_height)}]
 set synthesized_area [standard_cell_area]
-set core_area [expr {$synthesized_area / $utilization}]
+set placed_area [expr {$synthesized_area * $growth}]
+set core_area [expr {$placed_area / $utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -26,8 +29,10 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] \
   [expr {$margin_y + $core_height}]]
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, synthesized area %.1f um2" \
-  $die_width $die_height $core_width $core_height $synthesized_area]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
+  $core_width $core_height]
+puts [format "cell area: synthesized %.1f um2, expected placed %.1f um2 (%.1f%% of the core)" \
+  $synthesized_area $placed_area [expr {100 * $placed_area / ($core_width * $core_height)}]]
 
 # TRACKS
 # Every layer up to Metal5 gets the cell grid in both directions (0.48 um sites, rows of nine

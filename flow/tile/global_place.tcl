@@ -65,6 +65,17 @@ foreach band {north history south} {
   set top $bottom
 }
 
+# The placer packs each band to the one target density and leaves the spare room at the band's
+# edges, so a taller history band alone leaves the read multiplexers as dense as before. A
+# partial blockage over the band takes a share of its sites, which holds the history cells to
+# HISTORY_DENSITY wherever they land. The placer charges the blockage to the other bands too
+# and raises their target to about 0.89 (GPL-0302), which left them no more congested.
+lassign [[odb::dbStringProperty_find $block history_region] getValue] x0 y0 x1 y1
+set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+$blockage setMaxDensity [expr {100.0 * $::env(HISTORY_DENSITY) / $::env(PLACE_DENSITY)}]
+puts [format "history band held to %.2f, %.1f%% of its sites open" $::env(HISTORY_DENSITY) \
+  [$blockage getMaxDensity]]
+
 # GLOBAL PLACEMENT
 # Timing-driven mode stopped in its resizer on this design (RSZ-2008, wire step options empty),
 # so placement is driven by wire length and routability, and timing is repaired after it.
@@ -79,6 +90,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+odb::dbBlockage_destroy $blockage
 
 # SCAN CHAINS
 # Two chains on the RTL's own scan ports, stitched in placement order. The RTL ties the outputs
