@@ -78,7 +78,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # RESETS
 # rst_n is asynchronous at the pin and meets only the first stage of the clk reset
-# synchronizer. One core period bounds its wire.
+# synchronizer. It is timed from clk at zero delay only so that the synchronizer's first
+# stage is a constrained endpoint. One core period bounds its wire.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous pin has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

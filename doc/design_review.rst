@@ -32,19 +32,20 @@ Ordinary operation
      - serious
      - Address 0 is read when the bank becomes full, the SRAM output stage keeps a valid bit, and
        the read register loads on valid and (``bo_ready`` or not ``bo_valid``).
-     - ``drain``: ``bo_ready`` held high, and a sink that raises ``bo_ready`` only after
-       ``bo_valid``, every beat of the first frames checked
+     - ``stream``: a sink that raises ``bo_ready`` only after ``bo_valid``, and ``workload`` with
+       ``bo_ready`` held high, every beat checked
    * - OP-3
      - A long stall let frame F+2 overwrite a full frame F that was not yet draining.
      - minor
      - A bank is free only when empty. A frame whose bank is full or draining is dropped and
        counted.
-     - ``backpressure``: drops, the drop count and every delivered frame
+     - ``stream``: five drops, the drop count and every delivered frame
    * - OP-4
      - Reading the 48-bit sample count in halves across a carry gives a count 2^32 off.
      - minor
      - Reading the low word captures the high word.
-     - ``ahb``: the captured high word is checked against the low word read before it
+     - ``registers``: low-then-high reads, checked only while the high word is 0, since a carry of
+       the low word needs 2^32 slots. The carry itself is not reached at the top level.
    * - OP-5
      - At 6 or 7 beam units the low output SRAM would hold beams of both cycles.
      - minor
@@ -73,7 +74,8 @@ Limits, errors and mode changes
      - serious
      - Held address, data, direction and read data have no reset. Only request, acknowledge and
        state flops are reset.
-     - ``core_reset`` and ``ahb_reset``: each reset alone in each cycle of a write and of a read
+     - ``crossing``: each reset alone at minimum length at every ``clk`` edge across a write and a
+       read
    * - LE-2
      - A lone beat or a reset between beats pairs with a stale beat 0 and issues overlapping slots.
      - serious
@@ -84,12 +86,12 @@ Limits, errors and mode changes
      - ``bo_valid`` waits for ``bo_ready``.
      - serious
      - As OP-2.
-     - ``drain``
+     - ``stream``
    * - LE-4
      - A dropped frame is invisible at the port, so the framer stamps every later frame early.
      - serious
      - ``bo_frame`` carries the frame number on every beat.
-     - ``backpressure``: ``bo_frame`` across a drop
+     - ``stream``: ``bo_frame`` across each drop
    * - LE-5
      - The switch compares against a live count written in two halves, and a pointing write during
        the load mixes two pointings.
@@ -103,8 +105,9 @@ Limits, errors and mode changes
      - minor
      - The core accepts a request only after seeing it low since its reset ended, and the
        ``rst_n`` minimum length covers the AHB side's reaction.
-     - ``core_reset`` and ``reset_min``: ``rst_n`` at its minimum length in each cycle of a
-       transfer, and an access in the first cycle after each reset
+     - ``crossing`` and ``resets``: ``rst_n`` at its minimum length in each cycle of a transfer,
+       an access in the first cycle after each reset, and both resets at minimum length from random
+       traffic
 
 Budgets
 -------

@@ -573,7 +573,8 @@ the tie-offs goes straight to or from a register.
      - 16 x ``BEAM_UNITS``
      - east
      - partial sums: beam unit u's I at bits 16u + 7 down to 16u and Q at 16u + 15 down to 16u + 8,
-       signed
+       signed. Bit 0 of each sum is always 0, because every rotated element is even, and the core
+       does not read it.
    * - ``scan_en``
      - in
      - 1

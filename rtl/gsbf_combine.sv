@@ -33,7 +33,9 @@ module gsbf_combine
 
   // CAPTURE, EDGE 8
 
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [TILES-1:0][PARTIAL_BITS-1:0] partial;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     partial <= ps_data;
@@ -50,8 +52,9 @@ module gsbf_combine
       logic signed [TILE_SUM_BITS-1:0] tile_sum [TILES];
       logic signed [CORE_SUM_BITS-1:0] total;
 
+      // Every rotated element is even, so bit 0 of a partial sum is 0 and is not read.
       for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
-        assign tile_sum[tile] = partial[tile][LSB +: TILE_SUM_BITS];
+        assign tile_sum[tile] = {partial[tile][LSB+1 +: TILE_SUM_BITS-1], 1'b0};
       end
 
       assign total = CORE_SUM_BITS'(tile_sum[0]) + CORE_SUM_BITS'(tile_sum[1]) + CORE_SUM_BITS'(tile_sum[2]) + CORE_SUM_BITS'(tile_sum[3]);
