@@ -173,7 +173,7 @@ Second reading
      - serious
      - The core enters reset on ``clk`` edges, through a synchronizer, so every SRAM input changes
        only after an edge and is timed. The weight memory keeps its contents across ``rst_n``.
-     - ``core_reset``: ``rst_n`` during a pointing load and during AHB weight writes, then every
+     - ``registers``: ``rst_n`` during a pointing load and during AHB weight writes, then every
        weight read back and a pointing armed and checked. The reset-to-SRAM paths are timed by the
        sign-off timing checks.
    * - R2-2

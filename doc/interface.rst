@@ -56,6 +56,15 @@ nothing is written, and its data phase completes at once with OKAY and read data
 transfer taken is the one sampled at the fourth edge. After reset the AHB side
 raises no new request until the core's acknowledge from any earlier request has fallen.
 
+With ``test_mode`` at 1 both reset synchronizers are bypassed, and each reset acts straight from
+its pin as it falls and as it rises. The ``clk`` domain is then in reset exactly while ``rst_n`` is
+low, and the first beat taken is the one sampled at the first ``clk`` edge after the rise. The AHB
+side is in reset exactly while ``hresetn`` is low, ignores an address phase at the first ``hclk``
+edge after the rise and takes the one at the second. The weight memory is not kept across an
+``rst_n`` asserted in test mode. A reset pin must not change close to a clock edge in test mode,
+and ``test_mode`` may change only while both resets are steady. With ``scan_en`` at 0 the core
+otherwise works as in functional mode.
+
 .. list-table:: Minimum reset lengths
    :header-rows: 1
 

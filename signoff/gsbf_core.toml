@@ -118,6 +118,12 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are taken alike, and IDLE and BUSY alike, so only bit 1 of the transfer type is read"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "gsbf_ahb_slave"
+text = ["default: begin"]
+reason = "the slave state is reset to START and only loaded with one of its six named codes, so codes 6 and 7 never occur"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -252,7 +252,7 @@ module gsbf_tb;
     logic [15:0] next_event;
   } hyp_t;
 
-  typedef enum int {EV_NONE, EV_ARM, EV_STAGED, EV_SHIFT} event_kind_t;
+  typedef enum int {EV_NONE, EV_ARM, EV_STAGED, EV_RESTAGE, EV_SHIFT} event_kind_t;
 
   typedef struct {
     event_kind_t kind;
@@ -263,6 +263,9 @@ module gsbf_tb;
     logic [15:0][63:0] words;
     logic [2:0] shift;
     int arm_id;
+    int beam;                                    // half word written during a load
+    int half;
+    logic [31:0] value;
   } event_t;
 
   event_t events[$];
@@ -271,6 +274,7 @@ module gsbf_tb;
   logic [63:0] id_used = 64'd1;
   int generation = 0;                            // counts model resets
   int arm_counter = 0;
+  int restage_writes = 0;
 
   logic [127:0] ring_data [RING][HYPS];
   logic [63:0] ring_mask [RING][HYPS];
@@ -466,10 +470,22 @@ module gsbf_tb;
           h.staged_flag = 1'b1;
         end
       end
+      EV_RESTAGE: begin
+        if (h.armed && h.staged_flag && h.arm_id == 16'(events[index].arm_id))
+          h.staged[events[index].beam][32 * events[index].half +: 32] = events[index].value;
+      end
       EV_SHIFT: h.shift = events[index].shift;
       default: ;
     endcase
     h.next_event = 16'(index + 1);
+  endfunction
+
+  // A half-word write that can no longer reach the staged words is passed
+  // over, so that outcomes differing only in it merge.
+  function automatic void skip_dead_writes(inout hyp_t h);
+    while (int'(h.next_event) < events.size() && events[h.next_event].kind == EV_RESTAGE
+           && (!h.armed || h.arm_id != 16'(events[h.next_event].arm_id)))
+      h.next_event++;
   endfunction
 
   function automatic int slot_forced(longint t0);
@@ -599,7 +615,10 @@ module gsbf_tb;
           if (q > low)
             apply_event(base, q - 1);
           if (status_of(base) == value) begin
-            states.push_back(base);
+            hyp_t kept;
+            kept = base;
+            skip_dead_writes(kept);
+            states.push_back(kept);
             parents.push_back(i);
           end
         end
@@ -691,6 +710,7 @@ module gsbf_tb;
       logic [127:0] data;
       h = states[k];
       data = slot_compute(h, n);
+      skip_dead_writes(h);
       hyps[ids[k]] = h;
       next_alive[ids[k]] = 1'b1;
       add_candidate(r, data, ids[k]);
@@ -736,6 +756,13 @@ module gsbf_tb;
       reg_unsure[i] = 1'b0;
     end
     captured_hi = '0;
+
+    // The weight memory is kept only across a synchronized reset
+    if (test_mode)
+      for (int w = 0; w < 1024; w++) begin
+        wmem_known[w] = 2'b00;
+        wmem_unsure[w] = 2'b00;
+      end
   endfunction
 
   function automatic void framing_error(longint e);
@@ -1117,15 +1144,16 @@ module gsbf_tb;
   bit rs1 = 1'b0;                                // the bench's copy of the core's reset synchronizer
   bit rs2 = 1'b0;
 
+  // In test mode the core is in reset exactly while the pin is low.
   always @(posedge clk) begin : CORE_SIDE
     longint e;
     bit out_active;
     bit beat_taken;
     e = cycle;
-    out_active = rs2;
-    beat_taken = rs1 && rs2;
+    out_active = test_mode ? rst_n : rs2;
+    beat_taken = test_mode ? rst_n : rs1 && rs2;
     monitor_output(e, out_active);
-    if (!rs1)
+    if (test_mode ? !rst_n : !rs1)
       model_reset(e);
     else if (beat_taken && smp_valid)
       track_beat(e);
@@ -1138,13 +1166,12 @@ module gsbf_tb;
   end
 
   function automatic bit core_in_reset();
-    return !(rs1 && rs2);
+    return test_mode ? !rst_n : !(rs1 && rs2);
   endfunction
 
   // AHB MASTER
   localparam int CLASS_NORMAL = 0;
   localparam int CLASS_IGNORED = 1;
-  localparam int CLASS_IGNORED_OR_NORMAL = 2;
   localparam int CORE_NORMAL = 0;
   localparam int CORE_ERROR = 1;
   localparam int CORE_EITHER = 2;
@@ -1164,6 +1191,7 @@ module gsbf_tb;
     bit error;
     logic [31:0] rdata;
     int waits;
+    logic [7:0] trace;                           // hreadyout and hresp of the last four data-phase cycles
     real a_time;
     longint a_edge;
     real d_time;
@@ -1174,6 +1202,7 @@ module gsbf_tb;
     bit h_inflight;
     int outcome;
     int event_index;
+    int restage_index;
     int event_generation;
     bit check;                                   // judge the read data on completion
   } ahb_req_t;
@@ -1243,10 +1272,39 @@ module gsbf_tb;
     return CORE_NORMAL;
   endfunction
 
+  // A write to a word of the pointing whose load is still open may reach the
+  // SRAM before or after the load reads it, so the model keeps both words.
+  function automatic void weight_write_taken(inout ahb_req_t r);
+    int word;
+    int arm_index;
+    event_t ev;
+    word = int'(r.addr[12:3]);
+    arm_index = -1;
+    for (int j = 0; j < events.size(); j++)
+      if (events[j].kind == EV_ARM)
+        arm_index = j;
+    if (arm_index < 0 || arm_index + 1 >= events.size() || events[arm_index + 1].kind != EV_STAGED
+        || events[arm_index + 1].done != NEVER || int'(events[arm_index].pointing) != word / 16)
+      return;
+    ev = events[arm_index + 1];
+    ev.kind = EV_RESTAGE;
+    ev.start = r.a_edge;
+    ev.beam = word % 16;
+    ev.half = int'(r.addr[2]);
+    ev.value = r.wdata;
+    r.restage_index = events.size();
+    r.event_generation = generation;
+    events.push_back(ev);
+    restage_writes++;
+  endfunction
+
   function automatic void ahb_address_taken(int id);
     ahb_req_t r;
     r = ahb_reqs[id];
     r.event_index = -1;
+    r.restage_index = -1;
+    if (r.write && r.hclass != CLASS_IGNORED && address_ok(r.addr, r.size) && r.addr < 16'h2000)
+      weight_write_taken(r);
     if (r.write && r.hclass != CLASS_IGNORED && address_ok(r.addr, r.size)
         && (r.addr == ADDR_SHIFT || (r.addr == ADDR_CTRL && r.wdata[1]))) begin
       event_t ev;
@@ -1257,6 +1315,9 @@ module gsbf_tb;
       ev.words = '0;
       ev.shift = '0;
       ev.arm_id = 0;
+      ev.beam = 0;
+      ev.half = 0;
+      ev.value = '0;
       if (reg_unsure[1] || reg_unsure[2] || reg_unsure[3] || reg_unsure[4])
         fail("bench: a pointing or SHIFT write with an unsettled register");
       if (r.addr == ADDR_SHIFT) begin
@@ -1327,7 +1388,7 @@ module gsbf_tb;
     r = ahb_reqs[id];
     ok_address = address_ok(r.addr, r.size);
     r.core_class = CORE_NORMAL;
-    if (r.hclass == CLASS_IGNORED || (r.hclass == CLASS_IGNORED_OR_NORMAL && r.waits == 0 && !r.error)) begin
+    if (r.hclass == CLASS_IGNORED) begin
       if (r.error || r.waits != 0)
         fail($sformatf("a transfer to %04h taken by the AHB side in reset ended with %0d wait states and hresp %0d, not at once with OKAY",
                        r.addr, r.waits, r.error));
@@ -1366,6 +1427,8 @@ module gsbf_tb;
       else if (read_trusted(id))
         check_register_value(id);
     end
+    if (r.restage_index >= 0 && r.event_generation == generation && r.outcome == OUT_NOT)
+      events[r.restage_index].kind = EV_NONE;
     if (r.event_index >= 0 && r.event_generation == generation) begin
       if (r.outcome == OUT_PERFORMED)
         events[r.event_index].done = r.d_edge;
@@ -1397,6 +1460,7 @@ module gsbf_tb;
     if (judging && !hresetn && (!ready_now || resp_now))
       fail($sformatf("hreadyout %0d and hresp %0d while hresetn is low", ready_now, resp_now));
     if (dp_valid) begin
+      ahb_reqs[dp_id].trace = {ahb_reqs[dp_id].trace[5:0], ready_now, resp_now};
       if (!hresetn)
         ahb_reqs[dp_id].h_inflight = 1'b1;
       if (ready_now) begin
@@ -1440,8 +1504,9 @@ module gsbf_tb;
       ahb_reqs[ap_id].a_time = $realtime;
       ahb_reqs[ap_id].a_edge = cycle;
       ahb_reqs[ap_id].rr_edges = rr_edges;
-      ahb_reqs[ap_id].hclass = (!hresetn || hr_edges == 1) ? CLASS_IGNORED
-                             : (hr_edges == 2) ? CLASS_IGNORED_OR_NORMAL : CLASS_NORMAL;
+      // The first transfer taken is the one at the fourth hclk edge after
+      // hresetn rises, or at the second in test mode, which bypasses the synchronizer.
+      ahb_reqs[ap_id].hclass = (!hresetn || hr_edges <= (test_mode ? 1 : 3)) ? CLASS_IGNORED : CLASS_NORMAL;
       if (ahb_reqs[ap_id].sel && ahb_reqs[ap_id].trans[1]) begin
         dp_valid = 1'b1;
         dp_id = ap_id;
@@ -1480,6 +1545,7 @@ module gsbf_tb;
       ahb_reqs[ap_id].error = 1'b0;
       ahb_reqs[ap_id].rdata = '0;
       ahb_reqs[ap_id].waits = 0;
+      ahb_reqs[ap_id].trace = '0;
       ahb_reqs[ap_id].a_time = 0.0;
       ahb_reqs[ap_id].a_edge = 0;
       ahb_reqs[ap_id].d_time = 0.0;
@@ -1490,6 +1556,7 @@ module gsbf_tb;
       ahb_reqs[ap_id].h_inflight = 1'b0;
       ahb_reqs[ap_id].outcome = OUT_NOT;
       ahb_reqs[ap_id].event_index = -1;
+      ahb_reqs[ap_id].restage_index = -1;
       ahb_reqs[ap_id].event_generation = -1;
       ahb_hsel <= ahb_reqs[ap_id].sel;
       ahb_htrans <= ahb_reqs[ap_id].trans;
@@ -2130,6 +2197,8 @@ module gsbf_tb;
   // POINTING SWITCHES
   int due_early = 0;
   int due_late = 0;
+  int staged_old = 0;
+  int staged_new = 0;
 
   task automatic expect_pointing(input int pointing, input bit late);
     reg_check(ADDR_STATUS);
@@ -2272,6 +2341,43 @@ module gsbf_tb;
     $display("pointing: due slot before the new arm %0d times, after it %0d times", due_early, due_late);
     if (due_early == 0 || due_late == 0)
       fail("bench: the sweep did not straddle the edge at which the arm lands");
+
+    // WEIGHT WRITE WHILE THE POINTING IS STAGED
+    // The write follows the arm back to back, as close as one bus allows. A
+    // flipped phase or y-gradient sign tells the old word from the new one.
+    for (int k = 0; k < 8; k++) begin
+      int pointing;
+      int beam;
+      int half;
+      int arm_id;
+      int write_id;
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      pointing = 1 + k % 4;
+      beam = rand_range(0, beam_total - 1);
+      half = k % 2;
+      old_word = wmem[16 * pointing + beam];
+      new_word = old_word ^ (half ? 64'h8_0000_0000 : 64'h800);
+      reg_write(ADDR_NEXT_POINTING, pointing);
+      set_switch_count(slot_count);
+      ahb_pipeline = 1'b1;
+      ahb_start(1'b1, ADDR_CTRL, {30'b0, 1'b1, reg_value[0][0]}, 3'd2, 2'b10, 1'b1, arm_id);
+      ahb_start(1'b1, 16'(8 * (16 * pointing + beam) + 4 * half), new_word[32 * half +: 32], 3'd2, 2'b10, 1'b1, write_id);
+      ahb_wait(arm_id);
+      ahb_wait(write_id);
+      ahb_pipeline = 1'b0;
+      wait_staged();
+      resume_samples();
+      wait_collapse();
+      pause_samples();
+      if (hyps[first_alive()].active[beam] == new_word)
+        staged_new++;
+      else
+        staged_old++;
+      expect_pointing(pointing, 1'b0);
+    end
+    $display("pointing: a weight write right behind the arm was staged old %0d times and new %0d times (%0d writes met an open load)",
+             staged_old, staged_new, restage_writes);
 
     finish_frame();
     wait_delivered();
@@ -2523,7 +2629,7 @@ module gsbf_tb;
     #(edge1 - 1.5 * hclk_period - $realtime);
     ahb_pipeline = 1'b1;
     ahb_start(write, addr, 32'(rand64()), 3'd2, 2'b10, 1'b1, first);
-    ahb_start(1'b0, addr, '0, 3'd2, 2'b10, 1'b1, second);
+    ahb_start(1'b0, addr, '0, 3'd2, 2'b10, 1'b1, second, 1'b1);
     ahb_wait(first);
     ahb_wait(second);
     ahb_pipeline = 1'b0;
@@ -2531,6 +2637,8 @@ module gsbf_tb;
       fail("bench: the access missed the first hclk edge after rst_n rose");
     if (fabric && ahb_reqs[first].hclass != CLASS_IGNORED)
       fail("bench: the access missed the first hclk edge after hresetn rose");
+    if (fabric && !core && test_mode && (ahb_reqs[second].waits == 0 || ahb_reqs[second].error))
+      fail("in test mode the read at the second hclk edge after hresetn rose was not taken");
     while (pulse_busy)
       #1;
     settle_after_reset();
@@ -2630,6 +2738,74 @@ module gsbf_tb;
     reg_check(ADDR_SWITCH_HI);
   endtask
 
+  // An access while the AHB side sees the core in reset
+  task automatic access_in_reset();
+    int id;
+    real length;
+    length = rst_min;
+    choose_pulse_start(length);
+    fork
+      pulse_resets(1'b1, 1'b0, length);
+    join_none
+    #(2.0 * clk_period + 3.0 * hclk_period + 2.0);
+    ahb_start(rand_range(0, 1), ADDR_SHIFT, 32'(rand64()), 3'd2, 2'b10, 1'b1, id);
+    ahb_wait(id);
+    if (ahb_reqs[id].a_time > rst_fall_t + length)
+      fail("bench: the access came after the reset");
+    check_error_response(id);
+    while (pulse_busy)
+      #1;
+    settle_after_reset();
+  endtask
+
+  // Both synchronizers are bypassed, so each reset acts straight from its pin
+  // and the core takes the beat at the first clk edge after rst_n rises.
+  task automatic test_mode_checks();
+    longint rise_edge;
+    away_from_edges();
+    test_mode = 1'b1;
+    repeat (4)
+      @(posedge hclk);
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_SHIFT);
+    check_counts();
+
+    // HRESETN FROM ITS PIN
+    first_cycle_trial(1'b0, 1'b1, 1'b1);
+    first_cycle_trial(1'b0, 1'b1, 1'b0);
+    reg_check(ADDR_STATUS);
+
+    // RST_N FROM ITS PIN
+    first_cycle_trial(1'b1, 1'b0, 1'b1);
+    first_cycle_trial(1'b1, 1'b1, 1'b0);
+    access_in_reset();
+    check_reset_values();
+    choose_pulse_start(rst_min);
+    rise_edge = edge_after($realtime + rst_min);
+    push_timed(rise_edge, 1'b1, 1'b1);
+    push_timed(rise_edge + 1, 1'b1, 1'b0);
+    pulse_resets(1'b1, 1'b0, rst_min);
+    while (beat_queue.size() > 0)
+      @(posedge clk);
+    settle_after_reset();
+    if (slot_count != 1)
+      fail($sformatf("bench: the model took %0d slots after the reset in test mode, not 1", slot_count));
+    check_counts();
+
+    // BEAMS IN TEST MODE
+    write_pointing(12);
+    reg_write(ADDR_SHIFT, 4);
+    arm(12, slot_count);
+    wait_staged();
+    reg_write(ADDR_CTRL, 32'h1);
+    run_slots(300);
+    finish_frame();
+    wait_delivered();
+    check_counts();
+    away_from_edges();
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_resets();
     int trials;
     int start_kind;
@@ -2701,13 +2877,22 @@ module gsbf_tb;
     wait_delivered();
     wait_collapse();
     check_counts();
+    test_mode_checks();
   endtask
 
   // REGISTERS AND THE AHB SLAVE
+  // A refused transfer gets no wait state before its two ERROR cycles.
+  task automatic check_error_response(input int id);
+    if (ahb_reqs[id].waits != 1 || ahb_reqs[id].trace[3:0] != 4'b0111)
+      fail($sformatf("%s of %04h: response cycles (hreadyout, hresp) %b after %0d wait states, not ERROR at once for two cycles",
+                     ahb_reqs[id].write ? "write" : "read", ahb_reqs[id].addr, ahb_reqs[id].trace, ahb_reqs[id].waits - 1));
+  endtask
+
   task automatic expect_error(input bit write, input logic [15:0] addr, input logic [2:0] size);
     int id;
     ahb_start(write, addr, 32'(rand64()), size, rand_range(0, 1) ? 2'b10 : 2'b11, 1'b1, id);
     ahb_wait(id);
+    check_error_response(id);
   endtask
 
   task automatic test_registers();
@@ -2807,6 +2992,7 @@ module gsbf_tb;
     expect_error(1'b1, 16'hFFFC, 3'd2);
     for (int i = 0; i < 12; i++)
       expect_error(rand64() % 2 == 1, 16'(rand_range(16'h2028 / 4, 16'hFFFC / 4) * 4), 3'd2);
+    access_in_reset();
     check_reset_values();
     check_weight_half(1, 0);
     check_weight_half(2, 1);
@@ -2848,6 +3034,69 @@ module gsbf_tb;
     pause_samples();
     finish_frame();
     wait_delivered();
+    check_counts();
+    reg_check(ADDR_STATUS);
+    weight_resets();
+  endtask
+
+  // RESETS DURING WEIGHT TRAFFIC
+  // rst_n is swept across a pointing load and across weight writes, one clk
+  // edge at a time, and the whole memory is read back afterwards.
+  task automatic weight_reset_trial(input bit load, input int pointing, input int offset);
+    int id;
+    if (load) begin
+      reg_write(ADDR_NEXT_POINTING, pointing);
+      ahb_start(1'b1, ADDR_CTRL, 32'h2, 3'd2, 2'b10, 1'b1, id);
+    end
+    else
+      ahb_start(1'b1, 16'(8 * (16 * pointing + rand_range(0, 15)) + 4 * rand_range(0, 1)), 32'(rand64()),
+                3'd2, 2'b10, 1'b1, id);
+    while (!ahb_taken[id])
+      @(posedge clk);
+    repeat (offset)
+      @(posedge clk);
+    #(0.2 + 0.6 * clk_period * real'(rand_range(0, 99)) / 100.0);
+    choose_pulse_start(rst_min);
+    pulse_resets(1'b1, 1'b0, rst_min);
+    ahb_wait(id);
+    settle_after_reset();
+  endtask
+
+  task automatic weight_resets();
+    int id;
+    int span;
+    for (int p = 0; p < 64; p++) begin
+      for (int b = 0; b < sixteen; b++)
+        plan[p][b] = moving_word();
+      write_pointing(p);
+    end
+    bus_write(16'(8 * 16 * 33), plan[33][0][31:0], id);
+    span = int'((ahb_reqs[id].d_time - ahb_reqs[id].a_time) / clk_period) + 8;
+    // Two passes, because the crossing moves the load by an edge or two between trials
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = 0; offset <= span; offset++) begin
+        weight_reset_trial(1'b1, 32 + offset % 8, offset);
+        weight_reset_trial(1'b0, 40 + offset % 8, offset);
+      end
+    for (int w = 0; w < 1024; w++) begin
+      check_weight_half(w, 0);
+      check_weight_half(w, 1);
+    end
+    $display("registers: rst_n swept twice over %0d clk edges of a load and of a weight write, and every weight word read back",
+             span + 1);
+
+    // BEAMS FROM THE SWEPT POINTINGS
+    reg_write(ADDR_SHIFT, 4);
+    stream_source = SOURCE_RANDOM;
+    for (int k = 0; k < 2; k++) begin
+      arm(39 + 8 * k, slot_count);
+      wait_staged();
+      reg_write(ADDR_CTRL, 32'h1);
+      run_slots(256 - slot_count % 256 + 40);
+      finish_frame();
+      wait_delivered();
+      reg_write(ADDR_CTRL, 32'h0);
+    end
     check_counts();
     reg_check(ADDR_STATUS);
   endtask
