@@ -156,3 +156,6 @@ synth-core:
 	  "flow/synth.tcl $(RTL) $(LIB_SLOW) $(SRAM_LIB_SLOW)" \
 	  $(call SYNTH_ENV,gsbf_core,$(CORE_DIR),$(CORE_UNITS),gsbf_tile) \
 	  $(YOSYS) flow/synth.tcl
+
+# GSBF_CORE LAYOUT
+include flow/core/core.mk

@@ -340,7 +340,7 @@ partial sum over one quadrant lies in -96 to +96.
 Requantization. With v the sum and s = ``SHIFT`` (0 to 7), r = v for s = 0 and
 r = floor((v + 2^(s-1)) / 2^s) otherwise, then r is saturated to -7 to +7. The beam byte is
 {Q, I} with I in bits 3 to 0 and Q in bits 7 to 4, each in two's complement. ``SHIFT`` is taken
-when the slot issues.
+at the edge after the one that issues the slot.
 
 Beam beat. One beat of ``bo_data`` carries one slot. Bits 8j + 7 down to 8j hold beam j for j from
 0 to ``BEAM_UNITS`` - 1, and bits 64 + 8j + 7 down to 64 + 8j hold beam ``BEAM_UNITS`` + j. Bytes
@@ -384,8 +384,8 @@ advance with every slot, whatever ``enable`` is. The results go to two output ba
 - A bank is full when its frame's last slot has been written. Full banks are sent in the order in
   which they filled, each as 256 beats in slot order.
 - A bank is empty again once its last beat is loaded into the output register. A frame start is
-  decided at the edge that issues its first slot, from the bank states before that edge, so a bank
-  whose last beat loads at that same edge is still busy.
+  decided at the edge after the one that issues its first slot, from the bank states before that
+  edge, so a bank whose last beat loads at that same edge is still busy. ``enable`` is taken at that edge too.
 
 With no backpressure the stream keeps up with the input, one frame of 256 beats for every 512
 ``clk`` cycles at the full sample rate. A frame that is dropped never appears at the port, and

@@ -224,9 +224,10 @@ class Core:
 # FRAMES AND BANKS
 WRITE_EDGE = 12     # second-cycle beams written, edge after the slot's beat 1
 
-# The interface leaves these two open, so decisions that fall within GUARD cycles of a bank
-# emptying are reported as ambiguous and a testbench must keep its stall patterns clear of them.
-DECIDE_EDGE = 11    # frame start checks its bank
+# The bank-full-to-first-beat time is not in the interface, so decisions that fall within GUARD
+# cycles of a bank emptying are reported as ambiguous and a testbench must keep its stall
+# patterns clear of them.
+DECIDE_EDGE = 3     # frame start checks its bank, the edge after issue
 FILL_EDGES = 2      # bank full to its first beat loadable
 GUARD = 16
 

@@ -15,9 +15,9 @@ module gsbf_combine
 
   // SHIFT TAG
 
-  // The shift taken at issue (edge 2) is held for the whole slot, which lasts at
-  // least two cycles, so one tap at edge 9 serves both cycles of the slot.
-  localparam int SHIFT_STAGES = 8;
+  // The shift taken one edge after issue (edge 3) is held for the whole slot, which
+  // lasts at least two cycles, so one tap at edge 9 serves both cycles of the slot.
+  localparam int SHIFT_STAGES = 7;
 
   logic [SHIFT_STAGES-1:0][2:0] slot_shift;
 

@@ -273,11 +273,28 @@ module gsbf_core
   );
 
   // COMBINE AND OUTPUT
+  // The sample input sits at the south edge and the output side at the east edge, so the
+  // slot issue crosses the die in a cycle of its own.
+  logic        output_issue;
+  logic [23:0] output_count;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      output_issue <= 1'b0;
+    end else begin
+      output_issue <= slot_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    output_count <= sample_count[23:0];
+  end
+
   logic [BEAM_UNITS-1:0][7:0] beam_bytes;
 
   gsbf_combine u_combine (
     .clk        (clk),
-    .slot_issue (slot_issue),
+    .slot_issue (output_issue),
     .shift      (shift),
     .ps_data    (ps_data),
     .beam_bytes (beam_bytes)
@@ -286,8 +303,8 @@ module gsbf_core
   gsbf_out_buffer u_out_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .slot_issue     (slot_issue),
-    .sample_count   (sample_count[23:0]),
+    .slot_issue     (output_issue),
+    .sample_count   (output_count),
     .enable         (enable),
     .beam_bytes     (beam_bytes),
     .bo_valid       (bo_valid),

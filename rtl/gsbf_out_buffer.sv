@@ -22,7 +22,7 @@ module gsbf_out_buffer
   localparam int WORD_BITS = BEAT_BITS / 2;
   localparam int INDEX_BITS = $clog2(FRAME_SAMPLES);
   localparam int FRAME_BITS = 16;
-  localparam int TAG_STAGES = 8;                       // edges 2 to 9
+  localparam int TAG_STAGES = 7;                       // edges 3 to 9
 
   // FRAME START
 
