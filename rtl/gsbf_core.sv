@@ -303,6 +303,7 @@ module gsbf_core
   gsbf_out_buffer u_out_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .slot_issue     (output_issue),
     .sample_count   (output_count),
     .enable         (enable),

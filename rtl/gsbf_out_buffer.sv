@@ -4,6 +4,7 @@ module gsbf_out_buffer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        slot_issue,
   input  logic [23:0]                 sample_count,    // slot index 7:0, frame number 23:8
@@ -338,12 +339,23 @@ module gsbf_out_buffer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A load enable on 145 flops left bo_ready 1 ns short at placement. The register is
+  // clocked through a gate instead, so bo_ready reaches only the gate's enable.
+  logic output_clk;
+
+  gsbf_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       bo_data <= '0;
       bo_last <= 1'b0;
       bo_frame <= '0;
-    end else if (load) begin
+    end else begin
       bo_data <= {high_data[drain.drain_bank], low_data[drain.drain_bank]};
       bo_last <= drain.output_last;
       bo_frame <= bank_frame[drain.drain_bank];
