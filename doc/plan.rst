@@ -288,3 +288,60 @@ Six beam units come nearest the 18,000-cell estimate, but they form 12 beams, 6.
 where the requirements ask for 16 beams every two cycles (8.0 beams per cycle). We therefore keep
 ``BEAM_UNITS`` at 8, the smallest value that keeps the function. The counts at 6 and 7 come from
 runs of the same script on a copy of the package with the value changed.
+
+Floorplan
+---------
+
+The tile is placed first and the core uses an abstract of the placed tile. The outlines below are
+from the first placement runs (``runs/tile_placement.rst`` and ``runs/core_placement.rst``).
+
+Tile utilization is the tile's standard-cell area over its core area, and the 54% target holds for
+the placed tile. Scan replacement, port buffers and placement repair add 16.3% to the synthesized
+area, so the floorplan is sized for the synthesized area times 1.163. This gives a core of
+685.44 x 1,372.14 um in a die of 700.80 x 1,387.26 um, and the placed tile came out at 54.1%.
+The history file takes the middle band and the beam units the bands above and below it. Broadcast
+pins are spread along the north edge, feed pins along the south edge, partial sums on the east
+edge, and the clock, reset, quadrant and scan pins on the west edge. Every history bit drives eight
+read ports, and the read multiplexers packed Metal2 full in the first run. A partial placement
+blockage over the history band holds its cell density at 0.52, which keeps every GCell of the band
+under 90% at the congestion probe.
+
+The core places the four tiles in one row, west to east ``u_tile0`` to ``u_tile3``, with channels
+of 29.76 um. With the tile at 700.80 um the row and the output SRAM columns need more than
+3.25 mm, so the four weight SRAMs sit in one row on the north edge, pins facing south onto the
+pointing logic. The output SRAMs are rotated by 90 degrees in two columns at the east edge, facing
+each other across a 100 um channel that holds the read registers. The south band holds the beat
+registers under the sample pins, and the west band the AHB slave, the registers and the
+synchronizers. The die is 3,404.16 x 1,753.92 um.
+
+Core utilization is the core's own standard-cell area over the core area left after the tile
+footprints, the tile channels, the SRAM footprints and their halos. At this outline that free area
+is 1.01 mm2 and the core's own cells fill 35.5% of it, short of the 52% target, and the aspect is
+1.95 against the 1.6 asked for. Both follow from the row of tiles and the row of weight SRAMs. A
+narrower tile would shorten the row and bring the aspect down, and a 2 x 2 block of weight SRAMs
+would free the north band, but neither has been tried yet.
+
+Power grid. The tile has Metal1 rails and vertical Metal4 straps, which carry its VDD and VSS pins.
+The core has TopMetal2 horizontal and TopMetal1 vertical straps over the whole core, Metal5
+straps over the tiles onto their Metal4 straps, Metal5 straps over each weight SRAM with one in
+its VDD! band and one in its VDDARRAY! band, and vertical TopMetal1 straps with stacked vias down
+to the Metal4 supply stripes of the rotated output SRAMs. The static IR drop limit of 3% a rail is
+shared as 1.0% inside the tile and 2.0% in the core's own grid, because the drops of the two levels
+add.
+
+Budgets
+-------
+
+The core clock leaves 7.142 - 0.215 = 6.927 ns a cycle after the setup uncertainty, with 5% OCV on
+cells and nets. ``bo_ready`` arrives 4.64 ns after the clock at the registers' mean arrival, so
+about 2.3 ns remain to the SRAM enables and to the output register's clock gate. The output
+register has the same 2.3 ns to the ``bo_*`` pins.
+
+Tile ports. Every tile port except the clock and the quadrant tie-offs meets a register on both
+sides of the boundary, so each budget splits one period between a core register and a tile
+register. Inside the tile a path crosses only the port buffer and a short wire, under 1 ns at the
+slow corner with the uncertainty. The core's part runs up to about 1.5 mm, for the broadcast from
+the north band to the farthest tile and for the partial sums from ``u_tile0`` to the combine. The
+core therefore gets 60% of the period for the tile's inputs (input delay 4.285 ns) and 55% for its
+outputs (output delay 3.928 ns). The reset reaches every flop on both sides and splits the period
+evenly (3.571 ns). The quadrant inputs are tied at the core and get a one-period bound.

@@ -18,7 +18,7 @@ The record of each run is in the file named in the last column.
      - hold (ns)
      - overflow
      - DRC
-     - cell area (um2)
+     - own cell area (um2)
      - record
    * - tile
      - first outline, 54% of synthesized area
@@ -75,3 +75,47 @@ The record of each run is in the file named in the last column.
      - not routed
      - 508,644
      - ``tile_placement.rst``
+   * - core
+     - first core placement
+     - b61db12
+     - placed, tile view with 8 ns insertion
+     - -6.267
+     - -8,157
+     - -7.721
+     - not run
+     - not routed
+     - 398,675
+     - ``core_placement.rst``
+   * - core
+     - repair to 0.75 ns slew
+     - 429c465 tree
+     - placed, frame start across the die
+     - -6.456
+     - -2,186
+     - -0.667
+     - not run
+     - not routed
+     - 458,931
+     - ``core_placement.rst``
+   * - core
+     - slot issue registered to the output side
+     - 429c465
+     - placed, bo_ready to output register
+     - -1.044
+     - -31.0
+     - -0.646
+     - not run
+     - not routed
+     - 460,157
+     - ``core_placement.rst``
+   * - core
+     - gated output register
+     - 98a5d52
+     - placed, AHB read from the weight SRAMs
+     - -0.782
+     - -16.9
+     - -0.639
+     - not run
+     - not routed
+     - 456,815
+     - ``core_placement.rst``
