@@ -22,8 +22,8 @@ parasitics and ideal clocks.
 |---|---|---|---|---|
 | beams per cycle, steady state | 8.0 | 8.000 | bench `workload`, 98a5d52 | met |
 | bench on both levels | pass | 12 of 12 runs pass | `signoff --only bench`, 98a5d52 | met |
-| mutants caught, all / control | 85% / 70% | core 30/30, 19/20; tile 30/30, 3/4 | `signoff --only mutants`, 96b5c4f | met |
-| line and branch coverage | 90% | 100% and 100%, both levels | `signoff --only coverage`, 96b5c4f | met |
+| mutants caught, all / control | 85% / 70% | core 30/30, 19/20; tile 30/30, 3/4 | `.ci/run` on a clean clone, 98a5d52 | met |
+| line and branch coverage | 90% | 100% and 100%, both levels | `.ci/run` on a clean clone, 98a5d52 | met |
 | tile setup slack at placement | within 5% of 7.142 ns | +0.011 ns (estimate) | tile run 5, c7c4265 | met at placement |
 | core setup slack at placement | within 5% of 7.142 ns | -0.782 ns (estimate), TNS -16.9 ns | core run 4, 98a5d52 | open: the AHB read from the weight SRAMs |
 | tile utilization | 54% | 54.1% placed | tile run 5, c7c4265 | met at placement |
