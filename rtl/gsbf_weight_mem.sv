@@ -148,7 +148,6 @@ module gsbf_weight_mem
       returned_access <= 1'b0;
       returned_read <= 1'b0;
       returned_select <= '0;
-      weight_done <= 1'b0;
     end else begin
       issued_load <= load_issue;
       issued_word <= load_issue_word;
@@ -160,7 +159,6 @@ module gsbf_weight_mem
       returned_access <= issued_access;
       returned_read <= issued_read;
       returned_select <= issued_select;
-      weight_done <= returned_access;
     end
   end
 
@@ -191,17 +189,61 @@ module gsbf_weight_mem
   end
 
   // AHB READ WORD
+  // The four SRAMs lie along a row of over 3 mm, and an SRAM read leaves about 1 ns of the
+  // period. Each SRAM's selected half is registered beside it first, and the four are merged
+  // one cycle later, so the answer to the handshake comes one cycle later too.
+  logic [31:0]      sram_half [SRAMS];
+  logic [SRAMS-1:0] collected_sram;
+  logic             collected_read;
+  logic             collected_access;
+
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_read_half
+    logic        half_enable;
+    logic        half_clock;
+    logic [31:0] half_word;
+
+    assign half_enable = returned_read && (returned_select[2*sram] || returned_select[2*sram+1]);
+
+    gsbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (half_enable),
+      .test_enable (scan_en),
+      .gated_clk   (half_clock)
+    );
+
+    always_ff @(posedge half_clock) begin
+      half_word <= returned_select[2*sram+1] ? sram_read_data[sram][63:32] : sram_read_data[sram][31:0];
+    end
+
+    assign sram_half[sram] = half_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collected_sram <= '0;
+      collected_read <= 1'b0;
+      collected_access <= 1'b0;
+      weight_done <= 1'b0;
+    end else begin
+      for (int sram = 0; sram < SRAMS; sram++) begin
+        collected_sram[sram] <= returned_select[2*sram] || returned_select[2*sram+1];
+      end
+      collected_read <= returned_read;
+      collected_access <= returned_access;
+      weight_done <= collected_access;
+    end
+  end
+
   always_comb begin
     read_half = '0;
     for (int sram = 0; sram < SRAMS; sram++) begin
-      read_half = read_half | (sram_read_data[sram][31:0] & {32{returned_select[2*sram]}});
-      read_half = read_half | (sram_read_data[sram][63:32] & {32{returned_select[2*sram+1]}});
+      read_half = read_half | (sram_half[sram] & {32{collected_sram[sram]}});
     end
   end
 
   gsbf_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (returned_read),
+    .enable      (collected_read),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );
