@@ -138,12 +138,14 @@ Budgets
      - serious
      - A placement channel of at least 100 um between the two rows holds the northern pair's
        registers.
-     - first core placement and global route
+     - first core placement and global route. The global route has not finished yet, so this
+       finding is not yet shown.
    * - BU-4
      - Metal5 straps run parallel to the rotated output SRAMs' Metal4 supply stripes and miss them.
      - serious
      - A macro grid of vertical TopMetal1 straps with stacked vias over the rotated SRAMs.
-     - core power grid run, and the sign-off grid and macros checks
+     - core power grid run (every SRAM supply pin on the grid, ``runs/core_pdn_excerpt.txt``), and
+       the sign-off grid and macros checks once the core is routed
    * - BU-5
      - A uniform strap pitch can miss the VDD! band of a weight SRAM.
      - minor
@@ -152,8 +154,9 @@ Budgets
    * - BU-6
      - An SRAM read leaves about 1 ns to reach the west band.
      - minor
-     - The AHB read word is registered beside the SRAMs.
-     - core placed timing
+     - Each SRAM's selected half of the AHB read word is registered beside it, and the four are
+       merged one cycle later.
+     - core placed timing (``runs/core_placement.rst``, runs 4 and 5)
 
 Second reading
 --------------

@@ -119,3 +119,14 @@ The record of each run is in the file named in the last column.
      - not routed
      - 456,815
      - ``core_placement.rst``
+   * - core
+     - SRAM halves registered beside each SRAM
+     - 7afd5be
+     - placed, within 5% of the period
+     - -0.284
+     - -5.4
+     - -0.639
+     - not run
+     - not routed
+     - 465,297
+     - ``core_placement.rst``

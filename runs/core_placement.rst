@@ -89,16 +89,38 @@ register. The register is now clocked through a clock gate whose enable is the l
      - -0.639
      - 26,216
      - 456,815
+   * - 5
+     - 7afd5be
+     - -0.284
+     - -5.4
+     - -0.639
+     - 26,391
+     - 465,297
 
 Run 4 moved the worst path to the AHB read of the weight SRAMs::
 
     worst setup -0.782 ns from u_weight_mem.g_sram[3].u_sram.u_macro/A_DOUT[52] to u_weight_mem.weight_read_data[20]_reg/D
 
 The SRAM read takes about 5.2 ns at the slow corner, and the one AHB read-word register selects
-among four SRAMs spread along a 3.1 mm row, so it cannot sit beside all of them. The next fix is a
-half-word register beside each SRAM, with the selection one cycle later; the AHB read is not
-timing critical, since it waits for the handshake anyway. The other groups now meet: tile inputs
-+1.76 ns, reset recovery +0.66 ns, scan outputs +0.25 ns, the clock crossings +5.7 ns.
+among four SRAMs spread along a 3.1 mm row, so it cannot sit beside all of them. Each SRAM's
+selected half now has its own register beside it, and the four merge one cycle later. The AHB
+read is not timing critical, since it waits for the handshake anyway.
+
+Run 5: within 5% of the period
+------------------------------
+
+::
+
+    worst setup -0.284 ns from u_regs.enable_reg/Q to u_out_buffer.dropped_ones_reg/D
+    worst setup 0.134 ns from u_tile3/scan_out[1] to scan_out[3]
+    worst setup 0.928 ns from u_core_reset.stages[1]_reg/Q to u_out_buffer.read_address[4]_reg/RESET_B
+    worst setup 1.320 ns from u_core_reset.stages[1]_reg/Q to u_tile2/rst_n
+    worst setup 5.721 ns from u_ahb_slave.request_write_reg/Q to u_regs.weight_write_reg/D
+
+The core is now within 5% of the period (-0.36 ns). The worst path runs from the ``enable``
+register in the west band to the drop counter at the east edge. The paths into the tiles, the
+broadcast, the feed and the reset, meet with at least +1.32 ns against the tile's 60% input
+budget, and the scan outputs of the tile chains with +0.13 ns.
 
 Hold is not repaired at placement. Most of the misses are at the SRAM data and mask inputs, which
 need up to about 1 ns of hold and get their buffers with the clock tree.
@@ -111,5 +133,6 @@ Not done
   synthesis) fill only part of the bands. The aspect is 1.95, against the 1.6 that the
   requirements ask for.
 - The core global route (BU-3: overflow at the weight SRAMs, capacitance on ``A_DOUT``) has not
-  finished a run on this placement.
+  finished. On an earlier placement it reported derated resources of 66.8% on Metal2 and 52.1% on
+  Metal3 and was still in its extra overflow iterations after 20 minutes, so BU-3 is not shown.
 - No clock tree, routing or sign-off run at either level.

@@ -10,7 +10,7 @@ the four tiles, eight SRAMs and its own logic.
 <img src="runs/tile_placed.png" width="240" alt="placed gsbf_tile">
 
 The design is **not signed off**. It is at the trial-netlist stage: the RTL, the testbench and the
-constraints are complete at full size, and the tile is placed at the real clock. What is open is
+constraints are complete at full size, and both levels are placed at the real clock. What is open is
 listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -25,12 +25,13 @@ parasitics and ideal clocks.
 | mutants caught, all / control | 85% / 70% | core 30/30, 19/20; tile 30/30, 3/4 | `.ci/run` on a clean clone, 98a5d52 | met |
 | line and branch coverage | 90% | 100% and 100%, both levels | `.ci/run` on a clean clone, 98a5d52 | met |
 | tile setup slack at placement | within 5% of 7.142 ns | +0.011 ns (estimate) | tile run 5, c7c4265 | met at placement |
-| core setup slack at placement | within 5% of 7.142 ns | -0.782 ns (estimate), TNS -16.9 ns | core run 4, 98a5d52 | open: the AHB read from the weight SRAMs |
+| core setup slack at placement | within 5% of 7.142 ns | -0.284 ns (estimate), TNS -5.4 ns | core run 5, 7afd5be | met at placement |
 | tile utilization | 54% | 54.1% placed | tile run 5, c7c4265 | met at placement |
-| core utilization (own cells over free area) | 52% | 35.5% at the floorplan | core runs, 98a5d52 | open |
-| outline aspect | near 1.6:1 | 1.95 (3,404 x 1,754 um) | core runs, 98a5d52 | open |
+| core utilization (own cells over free area) | 52% | 35.5% at the floorplan | core runs, 7afd5be | open |
+| outline aspect | near 1.6:1 | 1.95 (3,404 x 1,754 um) | core runs, 7afd5be | open |
+| weight SRAM escape at core global route (BU-3) | no overflow, A_DOUT within 64 fF | global route did not finish | core probe, earlier placement | open |
 | history-region congestion | no GCell above 90% | worst 87.1% (probe at placement) | tile run 5, c7c4265 | met at the probe |
-| channels between tiles | at most 30 um | 29.76 um | core runs, 98a5d52 | met |
+| channels between tiles | at most 30 um | 29.76 um | core runs, 7afd5be | met |
 | latency, sample to output SRAM | at most 15 cycles | 12 cycles by construction | not measured by an own check yet | open |
 | tile cells (planned 18,000 at 8 beam units) | estimate | 38,550 synthesized, 39,740 placed | `make synth-tile`, 90b9025; tile run 5 | see `doc/plan.rst`, Sizes |
 | core own cells (planned 15,000) | estimate | 17,129 synthesized | `make synth-core`, 90b9025 | near |
