@@ -125,6 +125,12 @@ budget, and the scan outputs of the tile chains with +0.13 ns.
 Hold is not repaired at placement. Most of the misses are at the SRAM data and mask inputs, which
 need up to about 1 ns of hold and get their buffers with the clock tree.
 
+.. image:: core_placed.png
+
+The picture is run 5: tiles in pale blue, SRAMs in grey, the pointing logic (red and orange)
+under the weight SRAMs, the combine (blue) west of the output SRAM columns and the beat registers
+(green) along the south edge.
+
 Not done
 --------
 

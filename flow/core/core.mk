@@ -103,5 +103,5 @@ groute-core: place-core
 image-core: place-core
 	$(STAGE) image $(CORE_DIR) "$(CORE_DIR)/reports/place.png" \
 	  "flow/core/image.py $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(CORE_TILE_LEF) $(CORE_DIR)/3_place.def" \
-	  env MACRO_LEFS="$(SRAM_LEF) $(CORE_TILE_LEF)" \
+	  env TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEF) $(CORE_TILE_LEF)" \
 	  $(PYTHON) flow/core/image.py $(CORE_DIR)/3_place.def $(CORE_DIR)/reports/place.png
