@@ -127,9 +127,10 @@ need up to about 1 ns of hold and get their buffers with the clock tree.
 
 .. image:: core_placed.png
 
-The picture is run 5: tiles in pale blue, SRAMs in grey, the pointing logic (red and orange)
-under the weight SRAMs, the combine (blue) west of the output SRAM columns and the beat registers
-(green) along the south edge.
+The picture is run 5: tiles in pale blue, SRAMs in grey, the pointing unit (red) and the weight
+memory (orange) under the weight SRAMs, the combine (blue) west of the output SRAM columns and in
+the tile channels, the output buffer (purple) between the columns, the sample input (green) along
+the south edge, and the AHB slave (brown) and registers (pink) in the west band.
 
 Not done
 --------
