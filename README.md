@@ -20,10 +20,10 @@ parasitics and ideal clocks.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| beams per cycle, steady state | 8.0 | 8.000 | bench `workload`, 98a5d52 | met |
-| bench on both levels | pass | 12 of 12 runs pass | `signoff --only bench`, 98a5d52 | met |
-| mutants caught, all / control | 85% / 70% | core 30/30, 19/20; tile 30/30, 3/4 | `.ci/run` on a clean clone, 98a5d52 | met |
-| line and branch coverage | 90% | 100% and 100%, both levels | `.ci/run` on a clean clone, 98a5d52 | met |
+| beams per cycle, steady state | 8.0 | 8.000 | bench `workload`, 7afd5be | met |
+| bench on both levels | pass | 12 of 12 runs pass | `.ci/run` on a clean clone, 7afd5be | met |
+| mutants caught, all / control | 85% / 70% | core 30/30, 19/20; tile 30/30, 3/4 | `.ci/run` on a clean clone, 7afd5be | met |
+| line and branch coverage | 90% | 100% and 100%, both levels | `.ci/run` on a clean clone, 7afd5be | met |
 | tile setup slack at placement | within 5% of 7.142 ns | +0.011 ns (estimate) | tile run 5, c7c4265 | met at placement |
 | core setup slack at placement | within 5% of 7.142 ns | -0.284 ns (estimate), TNS -5.4 ns | core run 5, 7afd5be | met at placement |
 | tile utilization | 54% | 54.1% placed | tile run 5, c7c4265 | met at placement |
@@ -72,5 +72,7 @@ Other targets:
 | `make place-tile` | placed tile, timing reports |
 | `make abstract-tile` | tile LEF and one Liberty a corner, for the core |
 | `make congestion-tile` | history-region congestion probe |
+| `make place-core` | core floorplan, grid and placement with four placed tiles |
+| `make groute-core` | core global-route probe at the weight SRAMs (BU-3) |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 | `python3 model/test_model.py` | self-checks of the reference model |
