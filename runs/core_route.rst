@@ -212,6 +212,33 @@ this record was written, so the core still has no final database or GDS:
      - 872 (stopped in the ninth)
      -
 
+Probe: clock nets on Metal4 and Metal5
+--------------------------------------
+
+The tree is built for Metal4 wire (``set_wire_rc -clock -layer Metal4``), while the global router
+was free to put the clock nets on Metal2 and Metal3, with four and two and a half times Metal4's
+resistance in the platform's layer values. On run 10's global route the weight SRAMs 2 and 3
+took their clock at 5.45 ns against 3.22 ns at the registers that write them, which left -1.79 ns
+of hold at their data pins. The probe routed run 10's tree database again with
+``set_routing_layers -clock Metal4-Metal5``, in a scratch folder outside the flow::
+
+    Total          2047869        703632           34.36%             1 /  2 / 58
+    weight SRAMs: 10534 GCells, 11 overflowed, worst usage 107% (Metal4 at 1721 1750 um)
+    slow setup wns -1.969 ns  tns -725.331 ns
+    slow hold wns -1.598 ns  tns -570.987 ns
+    wsram 2 A_CLK slow 4.975863
+    register clock slow min 1.234622 max 5.119473
+
+The layers were not the cause. The skew comes from the tree's shape. Its root stands in the
+channel between ``u_tile1`` and ``u_tile2`` at mid-height (1,485, 862 um), and the branch that
+clocks weight SRAMs 2 and 3 runs east to the next channel (2,202, 869 um), up over ``u_tile2``
+to the north band (1,598, 1,440 um) and back down to that channel (2,215, 1,070 um), two wires of
+about 1.2 and 1.0 mm with one ``sg13g2_buf_16`` driving each (0.19 and 0.21 pF). With the
+platform's clock wire values and placement estimates those two stages take 0.51 and 0.55 ns, and the leaf buffer at
+(2,199, 1,641 um) sits 1.26 ns after the one that clocks the SRAMs' write registers. The overflow
+rose from 9 to 58, so the flow keeps the clock on every layer. A tree with its trunk in the
+north band, where most of the core's registers stand, is the next change to try.
+
 Next
 ----
 

@@ -200,6 +200,36 @@ route-core: groute-core
 	  "flow/core/route.tcl $(CORE_BACK_INPUTS) $(CORE_DIR)/5_1_groute.odb" \
 	  $(CORE_BACK_ENV) $(OPENROAD) flow/core/route.tcl
 
+# TIMING ECO
+# Repair on the routed core's extracted parasitics, timed against the routed tile's views as in
+# sign-off, followed by antenna rounds and fill.
+CORE_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CORE_C_SPREAD := 0.12
+CORE_ECO_MARGIN := 5
+CORE_ECO_SETUP_PASSES := 200
+CORE_ANTENNA_ROUNDS := 2
+CORE_SIGNOFF_ENV = $(CORE_ENV) \
+  MACRO_LIBS_SLOW="$(CORE_SRAM_LIB_SLOW) $(TILE_DIR)/gsbf_tile_slow.lib" \
+  MACRO_LIBS_FAST="$(CORE_SRAM_LIB_FAST) $(TILE_DIR)/gsbf_tile_fast.lib"
+CORE_SIGNOFF_INPUTS = $(CORE_INPUTS) flow/core/corners.tcl $(LIB_FAST) $(CORE_SRAM_LIB_FAST) \
+  $(TILE_DIR)/gsbf_tile_slow.lib $(TILE_DIR)/gsbf_tile_fast.lib
+
+extract-core: route-core abstract-tile
+	$(STAGE) extract $(CORE_DIR) "$(foreach corner,slow fast,$(CORE_DIR)/5_2_route_$(corner).spef)" \
+	  "flow/core/extract.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_RCX_RULES) $(CORE_DIR)/5_2_route.odb" \
+	  $(CORE_SIGNOFF_ENV) STAGE_NAME=5_2_route RCX_RULES=$(CORE_RCX_RULES) \
+	  C_SPREAD=$(CORE_C_SPREAD) $(OPENROAD) flow/core/extract.tcl
+
+eco-core: extract-core
+	$(STAGE) eco $(CORE_DIR) "$(CORE_DIR)/5_3_eco.odb $(CORE_DIR)/reports/eco.txt" \
+	  "flow/core/eco.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_DIR)/5_2_route.odb \
+	  $(foreach corner,slow fast,$(CORE_DIR)/5_2_route_$(corner).spef)" \
+	  $(CORE_SIGNOFF_ENV) ECO_MARGIN=$(CORE_ECO_MARGIN) ECO_SETUP_PASSES=$(CORE_ECO_SETUP_PASSES) \
+	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
+	  $(OPENROAD) flow/core/eco.tcl
+
+.PHONY: extract-core eco-core
+
 # FINAL DATABASE AND GDS
 # The tile's layout comes from its own routed GDS.
 CORE_LYT := $(PLATFORM_DIR)/sg13g2.lyt
@@ -207,9 +237,9 @@ CORE_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 CORE_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds \
   $(TILE_DIR)/6_final.gds
 
-final-core: route-core
+final-core: eco-core
 	$(STAGE) final $(CORE_DIR) "$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def $(CORE_DIR)/6_final.v" \
-	  "flow/core/final.tcl $(CORE_BACK_INPUTS) $(CORE_DIR)/5_2_route.odb" \
+	  "flow/core/final.tcl $(CORE_BACK_INPUTS) $(CORE_DIR)/5_3_eco.odb" \
 	  $(CORE_BACK_ENV) $(OPENROAD) flow/core/final.tcl
 
 gds-core: final-core gds-tile
@@ -220,12 +250,18 @@ gds-core: final-core gds-tile
 	  GDS_FILES="$(CORE_GDS_FILES)" LYT=$(CORE_LYT) LAYER_MAP=$(CORE_LAYER_MAP) \
 	  $(PYTHON) flow/core/gds.py
 
-.PHONY: route-core final-core gds-core core
-core: gds-core
+# Slack, clock arrivals and electrical checks of the final database on its own extraction
+report-core: final-core
+	$(STAGE) report $(CORE_DIR) "$(CORE_DIR)/reports/6_final_extracted.txt" \
+	  "flow/core/extract.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_RCX_RULES) $(CORE_DIR)/6_final.odb" \
+	  $(CORE_SIGNOFF_ENV) STAGE_NAME=6_final RCX_RULES=$(CORE_RCX_RULES) \
+	  C_SPREAD=$(CORE_C_SPREAD) $(OPENROAD) flow/core/extract.tcl
+
+.PHONY: route-core final-core gds-core report-core core
+core: gds-core report-core
 
 # HAND-OFF VIEWS
 # One OpenROAD session a corner. The SPEF comes from the flow's own extraction.
-CORE_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CORE_SRAM_LIB_TYP := $(SRAM_LIB_TYP)
 
 views-core: final-core

@@ -96,7 +96,7 @@ foreach {iterm source} $sram_clocks {
   if {![info exists feed]} {
     set feed [[$best findITerm A] getNet]
   }
-  set name [string map {. _ [ _ ] _} [$sram getName]]
+  set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_sram_$name]
   set net [odb::dbNet_create $block clknet_sram_$name]
   $net setSigType CLOCK

@@ -1,0 +1,167 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/core/corners.tcl
+set ::clock_tree_built 1
+read_corners $out_dir/5_2_route.odb
+set block [ord::get_db_block]
+
+# NET AND CELL NAMES
+# The tree stage named the SRAMs' clock buffers and nets after the SRAM instances and kept the
+# backslashes of their escaped brackets in front of underscores, which the SPEF reader refuses.
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[string first "\\_" $name] >= 0} {
+    $object rename [string map {"\\_" "_"} $name]
+  }
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_2_route_$corner.spef
+}
+
+# TIMING ECO
+# Loads, slews and timing are repaired on the routed core's extracted parasitics, with the
+# routed tile's views. Every net whose pins were added, resized or moved loses its wires and is
+# routed again, and cells that repair leaves alone are locked while the new ones are legalized.
+proc net_states {} {
+  set states {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+remove_fillers
+set nets_before [net_states]
+set cells_before [cell_states]
+
+# SRAM CLOCK TAPS
+# The tree stage fed each weight SRAM's clock buffer from the net into a register leaf, which
+# left that net with nine sinks against the kit's fanout limit of eight. The net's driver is
+# cloned beside it, and the clone drives the SRAM's buffer alone.
+set clones 0
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_sram_* [$buffer getName]]} {
+    continue
+  }
+  set tap [[$buffer findITerm A] getNet]
+  set sinks [llength [lmap iterm [$tap getITerms] {
+    expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+  if {$sinks <= 8} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_tap_$clones]
+  set net [odb::dbNet_create $block clknet_sram_tap_$clones]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm X] connect $net
+  [$buffer findITerm A] connect $net
+  $clone setLocation {*}[$driver getLocation]
+  $clone setPlacementStatus PLACED
+  puts "[$buffer getName]: $sinks sinks on [$tap getName], fed from clone of [$driver getName]"
+  incr clones
+}
+global_connect
+puts [join [timing_summary "before the ECO, extracted parasitics"] \n]
+# The global router's layers as in the global-route stage, with TopMetal1 open but empty
+set_routing_layers -signal Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -cap_margin $::env(ECO_MARGIN) -slew_margin $::env(ECO_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+set_case_analysis 0 [get_ports scan_en]
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set eco_nets 0
+dict for {name pins} [net_states] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr eco_nets
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+set changed [expr {[dict size $cells_before] - [llength $locked]}]
+puts "timing ECO: $added cells added, $changed changed, $eco_nets nets to route again"
+global_connect
+# The global route kept 9 GCells of overflow, so the incremental route is allowed to end with
+# congestion after a few iterations rather than fail.
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
+set_routing_layers -signal Metal2-Metal5
+detailed_route -save_guide_updates -droute_end_iter 64 -verbose 1 \
+  -output_drc $reports/eco_drc.rpt
+set violations [detailed_route_num_drvs]
+
+# ANTENNAS
+# The rerouted nets can break the antenna rule again, and each round reroutes the nets that got
+# a diode.
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
+  if {![check_antennas -report_file $reports/eco_antenna_$round.txt]} {
+    break
+  }
+  repair_antennas -iterations 1 -ratio_margin 30
+  detailed_placement
+  global_connect
+  detailed_route -save_guide_updates -droute_end_iter 64 -verbose 1 \
+    -output_drc $reports/eco_drc.rpt
+  set violations [detailed_route_num_drvs]
+}
+set antenna_nets [check_antennas -report_file $reports/eco_antenna.txt]
+check_placement -verbose
+
+# FILL
+# No decap cells, since after routing they can break spacing to the wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+set lines [list "# Generated by flow/core/eco.tcl" \
+  "timing ECO: $added cells added, $changed changed, $eco_nets nets routed again" \
+  "routing violations: $violations" "antenna violations: $antenna_nets" [report_utilization eco]]
+set channel [open $reports/eco.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+save_stage 5_3_eco
