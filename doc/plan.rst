@@ -359,3 +359,62 @@ the north band to the farthest tile and for the partial sums from ``u_tile0`` to
 core therefore gets 60% of the period for the tile's inputs (input delay 4.285 ns) and 55% for its
 outputs (output delay 3.928 ns). The reset reaches every flop on both sides and splits the period
 evenly (3.571 ns). The quadrant inputs are tied at the core and get a one-period bound.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass on. Later RTL changes need a reason from a report, a
+review finding or a failing test. The pass called for no RTL change. The tile signs off as it
+is. The core's worst paths after routing are set by its clock tree, not by logic depth: the
+worst setup path of the placed core (sample beat to the phase accumulators) had 0.82 ns of skew
+against it and would have met timing without it, and the routed core's setup, hold and port-skew
+misses follow the skew between the tree's branches (``runs/core_route.rst``).
+
+.. list-table:: Cell areas
+   :header-rows: 1
+
+   * - level
+     - synthesized (um2)
+     - placed (um2)
+     - routed (um2)
+   * - tile
+     - 442,920
+     - 508,644
+     - 531,294
+   * - core's own cells
+     - 340,609
+     - 546,875
+     - see ``runs/core_route.rst``
+
+The targets give these outlines. The tile's core at 54% of its placed area is 941,932 um2, which
+the tile's 685.44 x 1,372.14 um core holds (54.1%). The core's free area at 52% of its own placed
+cells is 1,051,683 um2. The four tile footprints (972,192 um2 each), the three tile channels
+(41,285 um2 each) and the eight SRAMs with their 10 um halos (111,646 um2 each) add
+4,905,788 um2, so the core area from the targets is 5.96 mm2, or 3,087 x 1,930 um at 1.6:1.
+The row of tiles with the west and combine bands and the output columns needs 3,438.72 um of
+width, however, and the output columns with the weight SRAM row need 1,737.7 um of height, so
+the smallest core that holds the floorplan is 3,438.72 x 1,737.7 um (5.98 mm2, aspect 1.98),
+which already lies at the target. Its north band of 181 um did not route, and the core is
+3,438.72 x 1,863.54 um with a 306 um band (``runs/core_utilization.rst``).
+
+.. list-table:: Utilization and clock trees, slow corner
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - core
+   * - utilization, placed
+     - 54.1%
+     - 35.8%
+   * - utilization, routed
+     - 56.5%
+     - see ``runs/core_route.rst``
+   * - register clock insertion
+     - 1.43 to 1.77 ns, 0.34 ns spread
+     - see ``runs/core_route.rst``
+   * - skew at port registers (sign-off)
+     - 0.249 ns
+     - see ``runs/core_route.rst``
+
+The tile's figures are from its signed-off run (5775a32), its insertion from the final stage's
+clock report.

@@ -179,10 +179,16 @@ The weight SRAMs now escape without overflow, but three ``A_DOUT`` nets still ex
 to 1.8 fF, so BU-3 is not yet shown. The slack on the global route's parasitics is still far
 from met, and the global-route repair stays off until it has been tried again on this
 placement. Detailed routing of run 10 took about 10 minutes an iteration at first and ended with
-no violation after about 50 minutes.
-The antenna check then found 217 nets over the ratio. After diodes and a second detailed route
-(again no violation) it found 12, and the third round's detailed route was still running when
-this record was written, so the core still has no final database or GDS:
+no violation after about 50 minutes. The antenna check then found 217 nets over the ratio, and
+three rounds of diodes and detailed routing took that to 12, 4 and 0, each round's route ending
+with no violation. The whole stage took 78 minutes at 6 threads::
+
+    routing violations: 0
+    antenna violations: 0
+    # after detailed route, global-route parasitics
+    slow setup wns -1.353 ns  tns -500.225 ns
+    slow hold wns -1.330 ns  tns -336.369 ns
+    fast hold wns -1.384 ns  tns -904.803 ns
 
 .. list-table::
    :header-rows: 1
@@ -192,25 +198,66 @@ this record was written, so the core still has no final database or GDS:
      - run 10 violations
    * - 0
      - 20,853
-     - 14,199
+     - 22,941
    * - 1
      - 12,328
      - 6,174
    * - 3
      -
      - 370
+   * - 6
+     - 1,083
+     - 157
+   * - 8
+     - 872 (stopped in the ninth)
+     - 118
    * - 10
      -
      - 31
-   * - 6
-     - 1,083
+   * - 36
      -
-   * - 7
-     - 981
+     - 0
+   * - antenna rounds (nets over the ratio before each)
      -
-   * - 8
-     - 872 (stopped in the ninth)
-     -
+     - 217, 12, 4, then 0
+
+An earlier copy of this table gave 14,199 for iteration 0, the count at 100% of that iteration
+before its repair pass. The stage was run again from the same global route at the same thread
+count and gave the same counts from iteration 1 on.
+
+Extracted parasitics and the timing ECO
+---------------------------------------
+
+The extraction stage (``flow/core/extract.tcl``) times the routed core with the routed tile's
+views, as sign-off does. The SPEF reader first refused the tree stage's names for the SRAM
+clock buffers, which kept the backslashes of the SRAM names' escaped brackets in front of
+underscores (STA-1670). The extraction and ECO stages now rename those eight objects, and the
+tree stage no longer makes such names. Run 10's first extraction and its first ECO removed every
+backslash instead, and the final stage escapes the brackets again. On the extracted parasitics::
+
+    register clock arrival, slow: min 0.912 max 5.219 ns
+    u_weight_mem.g_sram[0].u_sram.u_macro/A_CLK arrival, slow: 3.358 ns
+    u_weight_mem.g_sram[2].u_sram.u_macro/A_CLK arrival, slow: 4.918 ns
+    slow setup wns -1.597 ns  tns -620.834 ns
+    slow hold wns -1.540 ns  tns -377.478 ns
+    fast hold wns -0.981 ns  tns -444.473 ns
+
+Three leaf nets of the tree carried nine sinks, eight registers' leaf buffers and a weight SRAM's
+clock buffer, against the kit's fanout limit of eight. The ECO clones each of those nets'
+drivers beside it and feeds the SRAM's buffer from the clone.
+
+The first ECO also repaired setup and hold. Repair took hold from -1.54 to -0.104 ns with 2,959
+hold buffers and setup from -1.60 to -1.30 ns by resizing, but 2,967 new cells and 6,299 nets to
+route again, most of them in the north band, left the incremental global route with 1,414
+overflowing GCells among the rerouted nets, and its detailed route did not converge::
+
+    timing ECO: 2967 cells added, 417 changed, 6299 nets to route again
+    Total          1374504        118378            8.61%             8 / 13 / 1414
+    violations by iteration: 25131 6007 6474 2983 2702 2520 2425 2236 2144 1839
+
+It was stopped in its tenth iteration, 75 minutes in. The skew that those buffers make up for
+belongs to the tree, so the ECO now repairs loads, slews and fanout only (``CORE_ECO_TIMING``),
+and setup and hold wait for a tree with its trunk in the north band.
 
 Probe: clock nets on Metal4 and Metal5
 --------------------------------------

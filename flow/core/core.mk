@@ -208,6 +208,10 @@ CORE_C_SPREAD := 0.12
 CORE_ECO_MARGIN := 5
 CORE_ECO_SETUP_PASSES := 200
 CORE_ANTENNA_ROUNDS := 2
+# Setup and hold repair on run 10 added 2,967 cells and rerouted 6,299 nets in the north band,
+# whose detailed route still had 1,839 violations after nine iterations (75 minutes). Until the
+# clock tree's skew is cured the ECO repairs loads, slews and fanout only.
+CORE_ECO_TIMING := 0
 CORE_SIGNOFF_ENV = $(CORE_ENV) \
   MACRO_LIBS_SLOW="$(CORE_SRAM_LIB_SLOW) $(TILE_DIR)/gsbf_tile_slow.lib" \
   MACRO_LIBS_FAST="$(CORE_SRAM_LIB_FAST) $(TILE_DIR)/gsbf_tile_fast.lib"
@@ -225,6 +229,7 @@ eco-core: extract-core
 	  "flow/core/eco.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_DIR)/5_2_route.odb \
 	  $(foreach corner,slow fast,$(CORE_DIR)/5_2_route_$(corner).spef)" \
 	  $(CORE_SIGNOFF_ENV) ECO_MARGIN=$(CORE_ECO_MARGIN) ECO_SETUP_PASSES=$(CORE_ECO_SETUP_PASSES) \
+	  ECO_TIMING=$(CORE_ECO_TIMING) \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco.tcl
 

@@ -91,10 +91,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -cap_margin $::env(ECO_MARGIN) -slew_margin $::env(ECO_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
-set_case_analysis 0 [get_ports scan_en]
+if {$::env(ECO_TIMING)} {
+  repair_timing -setup -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,59 @@
+Core utilization attempts
+=========================
+
+The core's own cells fill 35.8% of its free area in run 10, against the 52% target. The die is
+3,454 um wide whatever the bands are, because the row of four tiles (2,892 um), the west and
+combine bands and the two output SRAM columns with their channel (428 um) stand side by side,
+and the output columns (1,609 um high with their halos) and the weight SRAM row set a floor of
+1,738 um on the core's height. Only the north band is free to shrink: every 100 um of it is
+about 0.34 mm2 of free area. At 52% the placed own cells (546,875 um2) need 1.05 mm2, which the
+floor of the outline (a north band of 181 um) gives almost exactly, at 49% to 50%. Each attempt
+below took run 10's netlist and flow settings and changed only what its row names. They ran in
+folders of their own at 3 or 4 threads (``CORE_DIR``), through the clock tree and global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - north band
+     - own cells over free area
+     - result
+   * - first outline from the targets (run 6, before scan, output channel 100 um)
+     - 181 um, no sparse strip
+     - 1.01 mm2 free, which run 10's placed cells would fill to 54% (estimate)
+     - global route: 414 GCells over at the weight SRAMs, 20 ``A_DOUT`` nets over 64 fF
+   * - floor of the outline with the sparse strip
+     - 185 um (``CORE_NORTH_BAND_MIN=181``), strip 100 um at 30%
+     - 49% (estimate from the outline and run 10's placed cells)
+     - global placement did not converge (GPL-1010 after 5,000 iterations), stopped in repair
+   * - band cut by a quarter with the sparse strip
+     - 245 um, strip 100 um at 30%
+     - 41% (estimate from the outline and run 10's placed cells)
+     - global placement did not converge (GPL-1010, overflow 0.63), stopped in repair
+   * - same band, strip at 50% and placement density 0.70
+     - 249 um
+     - 40.9% placed (``check-floorplan``)
+     - global route: 1,490 overflowing GCells, 448 of them at the weight SRAMs (worst 117% on
+       Metal5), 6 ``A_DOUT`` nets over 64 fF (worst 72.8 fF); setup -9.31 ns on the global
+       route's parasitics
+   * - run 10 (kept)
+     - 306 um, strip 100 um at 30%
+     - 35.8% placed
+     - global route: 9 GCells over on Metal4, none at the SRAMs; routed with no violation
+
+The last attempt's global route::
+
+    Metal3          344195        196368           57.05%             2 /  0 / 187
+    Metal4          336118        129486           38.52%             1 /  2 / 760
+    Metal5          924430        283597           30.68%             3 /  2 / 518
+    Total          1883912        750868           39.86%             7 /  5 / 1490
+    weight SRAMs: 10992 GCells, 448 overflowed, worst usage 117% (Metal5 at 1987 1663 um)
+
+The north band carries the 448-bit broadcast along the whole row to the tiles' north pins, the
+weight SRAMs' pin rows (about 200 pins each) and the pointing logic's own wiring, and every attempt below about
+300 um either overflowed there or could not be placed at all. The target therefore stays open at
+35.8%, limited by the wiring in the north band. The outline's aspect (1.84) moves the other
+way as the band shrinks (1.97 at 185 um), since the width is fixed, so the two targets cannot
+both be approached by the band. Narrower and taller tiles would shorten the row, but the die
+area, and with it the free area, stays about the same, since the tiles' area is fixed by their
+own 54% target, and the weight SRAMs would then need a 2 x 2 block with a taller band.
