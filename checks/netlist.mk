@@ -36,10 +36,10 @@ check-scan-core:
 # Sign-off writes each level's netlist and extracted parasitics under its output folder.
 FLAT_CORE_NETLIST ?= build/signoff/gsbf_core/layout/final.v
 FLAT_TILE_NETLIST ?= build/signoff/gsbf_tile/layout/final.v
-FLAT_CORE_SPEF_SLOW ?= build/signoff/gsbf_core/parasitics/slow.spef
-FLAT_CORE_SPEF_FAST ?= build/signoff/gsbf_core/parasitics/fast.spef
-FLAT_TILE_SPEF_SLOW ?= build/signoff/gsbf_tile/parasitics/slow.spef
-FLAT_TILE_SPEF_FAST ?= build/signoff/gsbf_tile/parasitics/fast.spef
+FLAT_CORE_SPEF_SLOW ?= build/signoff/gsbf_core/parasitics/slow_1p08V_125C.spef
+FLAT_CORE_SPEF_FAST ?= build/signoff/gsbf_core/parasitics/fast_1p32V_m40C.spef
+FLAT_TILE_SPEF_SLOW ?= build/signoff/gsbf_tile/parasitics/slow_1p08V_125C.spef
+FLAT_TILE_SPEF_FAST ?= build/signoff/gsbf_tile/parasitics/fast_1p32V_m40C.spef
 # Driven nets without parasitics, above which the run fails.
 FLAT_MAX_UNANNOTATED ?= 10
 FLAT_RUN = $(PYTHON) checks/flat_timing.py --jobs 2 --max-unannotated $(FLAT_MAX_UNANNOTATED)

@@ -140,14 +140,15 @@ Budgets
        registers.
      - core global route, ``make check-bu3`` (``runs/core_route.rst``). The weight SRAMs sit in
        one row on the north edge, so no northern pair exists. Run 10 has no overflowing GCell
-       within 50 um of them, but 3 ``A_DOUT`` loads over 64 fF (worst 65.8 fF), so this
-       finding is not yet shown.
+       within 50 um of them and routes with no violation, but 3 ``A_DOUT`` loads exceed 64 fF
+       at global route (worst 65.8 fF) and 2 at the core's sign-off (worst 70.6 fF, fast
+       corner), so this finding is not yet shown.
    * - BU-4
      - Metal5 straps run parallel to the rotated output SRAMs' Metal4 supply stripes and miss them.
      - serious
      - A macro grid of vertical TopMetal1 straps with stacked vias over the rotated SRAMs.
      - core power grid run (every SRAM supply pin on the grid, ``runs/core_pdn_excerpt.txt``), and
-       the sign-off grid and macros checks once the core is routed
+       the routed core's sign-off grid, IR and macros checks, which pass (dab2939)
    * - BU-5
      - A uniform strap pitch can miss the VDD! band of a weight SRAM.
      - minor

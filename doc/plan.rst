@@ -325,8 +325,10 @@ footprints, the tile channels, the SRAM footprints and their halos. At this outl
 is 1.53 mm2 and the placed core's own cells (546,875 um2 with scan and repair) fill 35.8% of it,
 short of the 52% target, and the aspect is 1.84 against the 1.6 asked for. Both follow from the
 row of tiles and from the bands and the channel that global routing needed, each of which grew
-the outline. A narrower, taller tile would shorten the row and bring the aspect down, and a 2 x 2
-block of weight SRAMs would shorten the north band, but neither has been tried yet.
+the outline. Three attempts at a lower north band (185, 245 and 249 um) either did not place or
+overflowed at the weight SRAMs in global routing (``runs/core_utilization.rst``). A narrower,
+taller tile would bring the aspect down but not the free area, since the tiles' area is fixed by
+their own target and the weight SRAMs would then need a 2 x 2 block with a taller band.
 
 Clock trees. Both levels build their trees with clusters of at most 8 sinks, for the kit's fanout
 limit. The tile's registers see 1.43 to 1.77 ns of insertion at the slow corner. At the core the
@@ -384,7 +386,7 @@ misses follow the skew between the tree's branches (``runs/core_route.rst``).
    * - core's own cells
      - 340,609
      - 546,875
-     - see ``runs/core_route.rst``
+     - 646,473
 
 The targets give these outlines. The tile's core at 54% of its placed area is 941,932 um2, which
 the tile's 685.44 x 1,372.14 um core holds (54.1%). The core's free area at 52% of its own placed
@@ -408,13 +410,16 @@ which already lies at the target. Its north band of 181 um did not route, and th
      - 35.8%
    * - utilization, routed
      - 56.5%
-     - see ``runs/core_route.rst``
+     - 42.3%
    * - register clock insertion
      - 1.43 to 1.77 ns, 0.34 ns spread
-     - see ``runs/core_route.rst``
+     - 2.90 to 5.24 ns, 2.03 ns spread
    * - skew at port registers (sign-off)
      - 0.249 ns
-     - see ``runs/core_route.rst``
+     - 1.093 ns, against 0.5 ns
 
 The tile's figures are from its signed-off run (5775a32), its insertion from the final stage's
-clock report.
+clock report. The core's are from run 10 after its ECO: the routed area counts every own cell
+but fill (2,871 antenna diodes included), the insertion is from the flat clock check, and the
+skew from the core's sign-off run at dab2939 (``runs/core_route.rst``). The core's tree misses
+its skew limit, and that is the core's next change, in the flow and not in the RTL.
