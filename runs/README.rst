@@ -197,3 +197,80 @@ of each run is in the file named in the last column.
      - not routed
      - 644,480 at global route
      - ``core_route.rst``
+   * - core
+     - probe, run 10's tree with the clock on Metal4-Metal5
+     - 064d47e, scratch script
+     - global route with 58 overflow
+     - -1.969 (global route)
+     - -725.3
+     - -1.598 (slow, global route)
+     - 58
+     - not routed
+     - 644,480 at global route
+     - ``core_route.rst``
+   * - core
+     - run 10, detailed route
+     - cfa643c
+     - routed, 3 antenna rounds
+     - -1.597 (extracted)
+     - -620.8
+     - -1.540 (slow, extracted)
+     - 9
+     - 0
+     -
+     - ``core_route.rst``
+   * - core
+     - run 10, ECO with setup and hold repair
+     - 29d4364
+     - stopped in its ECO's detailed route (1,839 violations)
+     - -1.296 (after repair)
+     -
+     - -0.104 (after repair)
+     - 1,414 (incremental)
+     - 1,839
+     -
+     - ``core_route.rst``
+   * - core
+     - run 10, ECO of loads and fanout, sign-off
+     - dab2939
+     - GDS, views, full sign-off (SIGNOFF FAIL)
+     - -1.626 (sign-off)
+     - -614.6
+     - -1.131 (slow, sign-off)
+     - 9
+     - 0 (router and sign-off deck)
+     -
+     - ``core_route.rst``
+   * - core
+     - north band 185 um with the strip
+     - 064d47e, make overrides
+     - global placement did not converge
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - ``core_utilization.rst``
+   * - core
+     - north band 245 um with the strip
+     - 064d47e, make overrides
+     - global placement did not converge
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - ``core_utilization.rst``
+   * - core
+     - north band 249 um, strip at 50%, density 0.70
+     - 064d47e, make overrides
+     - global route with 1,490 overflow
+     - -9.314 (global route)
+     - -1,000.9
+     - -1.159 (slow, global route)
+     - 1,490
+     - not routed
+     - 645,115 at global route
+     - ``core_utilization.rst``

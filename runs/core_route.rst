@@ -259,6 +259,48 @@ It was stopped in its tenth iteration, 75 minutes in. The skew that those buffer
 belongs to the tree, so the ECO now repairs loads, slews and fanout only (``CORE_ECO_TIMING``),
 and setup and hold wait for a tree with its trunk in the north band.
 
+Run 10: final database, GDS and sign-off
+----------------------------------------
+
+The ECO of loads, slews and fanout added 10 cells, changed 13 and rerouted 23 nets, which routed
+with no violation, and one antenna round cleared the two nets that the reroute left. The final
+stage, the GDS (the tile's routed GDS and the kit's SRAM and cell GDS merged in), the report and
+the views took under 3 minutes. The report stage's own extraction read setup -1.626 ns and hold
+-1.131 ns at the slow corner, which sign-off then matched to the picosecond.
+
+``signoff run signoff/gsbf_core.toml --record`` at dab2939 ended SIGNOFF FAIL after 58 minutes at
+6 cores, 49 of them in DRC. DRC (the main and extra rules, density not checked), LVS (tile and
+SRAMs as black boxes, the tile by its own passing run), equivalence, antennas, grid, IR drop,
+placement, routing, macros, crossings, constraints, power, coverage, mutants, the bench on RTL
+and on the routed netlist (24 of 24 runs) and the level checks all passed. Twenty-two groups are
+marked FAIL only because their pending rows, written before the core was routed, had nothing
+left to excuse, and those rows are gone. What is missed::
+
+    slack  setup/func/slow   -1.6257 ns  weight SRAM 2 A_DOUT[36] to u_weight_mem.staged_words[612]_reg/D
+           hold/func/slow    -1.1307 ns  u_regs.weight_data[25]_reg/Q to weight SRAM 2 A_DIN[25]
+           hold/func/fast    -0.82783 ns
+           recovery/func/slow -1.0319 ns u_core_reset.stages[1]_reg/Q to u_pointing.accumulator[185]_reg/RESET_B
+    clocks port_skew/func/slow/clk 1.0934 ns (at most 0.5), u_sample_in.beat_data[48]_reg/CLK at 4.987, mean 3.893
+           slew/func/typ     889 ps (at most 150) at 15 partial-sum registers
+    electrical  slew 13 pins, capacitance 42 pins at the slow corner
+    figures: power_mw=236.99 cell_area_um2=6.4647e+05 wire_length_um=5.0793e+06
+
+Flat timing across both levels (``make check-flat-timing`` on sign-off's netlists and SPEF) gives
+the same slack and adds the boundary paths::
+
+    func   slow   broadcast        0.936   -0.174  u_tile0/broadcast[420]_reg/D
+    func   slow   feed             2.154    0.523  u_tile2/feed[37]_reg/D
+    func   slow   partial_sums    -0.758   -0.620  u_combine.g_sum[1].g_part[1].tile_sum[28]_reg/D
+    func   slow   clk   core             4691   2.9043   3.2100   4.0876   5.2363   2.0263
+    func   slow   clk   u_tile0          3201   3.0655   3.3881   3.6488   3.7264   0.3382
+    func   slow   clk   u_tile3          3201   3.6950   4.0839   4.3449   4.4225   0.3386
+
+The core's own registers see 2.90 to 5.24 ns of insertion at the slow corner, 2.03 ns of spread,
+and the tiles' registers sit 0.44 ns before to 0.26 ns after the core's mean. Every miss above
+lies on a path between two branches of the core's tree, so the tree is the next change. The scan
+shift simulation flushed all six chains (17,587 flops) on the final database, and the tile's two
+chains on its own.
+
 Probe: clock nets on Metal4 and Metal5
 --------------------------------------
 
@@ -289,7 +331,10 @@ north band, where most of the core's registers stand, is the next change to try.
 Next
 ----
 
-- Place weight SRAM 3's read registers beside it (a region), or buffer ``A_DOUT`` at the pins.
-- Delay the output register's clock gate to the SRAMs' leaf arrival, and return the output SRAMs
-  to register leaves.
-- Repair on global-route parasitics once the overflow is gone.
+- A core clock tree with its trunk in the north band and balanced branches, from which the
+  weight SRAMs 2 and 3, the sample beat registers and the partial-sum registers take their clock
+  level with their neighbours; then the ECO's timing repair again.
+- Buffer the three to five ``A_DOUT`` nets over 64 fF beside the SRAM pins.
+- Reset distribution to the phase accumulators (recovery -1.03 ns).
+- The output SRAMs back on register leaves, with delay ahead of the output register's clock gate.
+- Repair on global-route parasitics (``CORE_GROUTE_REPAIR``), not yet tried on run 10.

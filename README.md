@@ -7,20 +7,27 @@ the framer in frames of 256 samples. Weights and control are loaded over AHB-Lit
 two levels: `gsbf_tile`, a hardened partition placed four times, and `gsbf_core`, the macro with
 the four tiles, eight SRAMs and its own logic.
 
-<img src="runs/tile_placed.png" width="240" alt="placed gsbf_tile">
+<img src="runs/core_final.png" width="480" alt="routed gsbf_core: four tiles, weight SRAMs on the north edge, output SRAMs at the east edge, own cells coloured by unit">
 
 The design is **not signed off**. The tile is routed, has a GDS and its hand-off views, and its
-full sign-off ends `SIGNOFF PASS` (5775a32, `runs/tile_route.rst`). The core is placed, has its
-clock tree and is globally routed with 9 GCells of overflow left. Its first detailed route ended
-with no violation, and antenna repair with further routing rounds was running at the last
-commit, so the core has no final database, GDS or full sign-off run on record yet. RTL freeze has not been declared. What is open is listed
-below and in `signoff/pending`.
+full sign-off ends `SIGNOFF PASS` (5775a32, `runs/tile_route.rst`). The core (run 10) is routed
+with no violation, has passed through its ECO stage and has a GDS and hand-off views; its full
+sign-off ends `SIGNOFF FAIL` (dab2939, `runs/signoff.csv`, `runs/core_route.rst`). Everything
+but timing, electrical limits and clocks passes there: DRC, LVS, equivalence, antennas, grid, IR
+drop, crossings, the bench on RTL and on the routed netlists, coverage and mutants. The other 22
+groups that the run marks FAIL failed only on pending rows written before the core was routed,
+which had nothing left to excuse and are removed. The
+misses follow from the core's clock tree, which clocks weight SRAMs 2 and 3 and the sample beat
+registers up to 1.6 ns after their neighbours. RTL freeze is declared (`doc/plan.rst`, RTL
+freeze): the pass called for no RTL change. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures name the run and commit that produced them. "Estimate" marks a figure from placement or
 global-route parasitics. The tile's sign-off figures are from its full run at 5775a32, after
-the ECO stage (`runs/tile_route.rst`); the core's from run 10 (`runs/core_route.rst`).
+the ECO stage (`runs/tile_route.rst`); the core's from run 10 (`runs/core_route.rst`), whose
+sign-off ran at dab2939.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
@@ -30,7 +37,7 @@ the ECO stage (`runs/tile_route.rst`); the core's from run 10 (`runs/core_route.
 | line and branch coverage | 90% | 100% and 100%, both levels | `.ci/run` on a clean clone, 7afd5be | met |
 | latency, sample to output SRAM | at most 15 cycles, the same every slot | 12 cycles for all 264 slots | `make check-latency`, 1bcf0c7 | met |
 | no unknown control output after reset | none | none in 1,055 clk and 377 hclk cycles | `make check-xprop`, 1bcf0c7 | met |
-| scan chains flushed | every chain | tile 2 chains, core 6 chains (17,587 flops) | `make check-scan-tile`, `check-scan-core` on placed databases, e0bfd6c | met at placement |
+| scan chains flushed | every chain | tile 2 chains, core 6 chains (17,587 flops) | `make check-scan-tile`, `check-scan-core` on the final databases, dab2939 | met |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off with `--record`, 5775a32 | met |
 | tile setup / hold, both modes, slow and fast | met | +0.0326 / +0.0483 ns | tile sign-off, 5775a32 | met |
 | tile DRC, LVS, antennas, grid | clean | clean | tile sign-off, 5775a32 | met |
@@ -39,17 +46,22 @@ the ECO stage (`runs/tile_route.rst`); the core's from run 10 (`runs/core_route.
 | tile slew, capacitance, fanout | within limits | worst slew 1.815 ns of 2.507 ns | tile sign-off, 5775a32 | met |
 | tile utilization | 54% | 54.1% placed, 56.5% routed | tile run 5, c7c4265; `runs/tile_route.rst` | met at placement |
 | history-region congestion | no GCell above 90% after global routing | worst 80.6% | tile global route, f4546b1 | met |
-| core setup slack after the clock tree | met | -0.586 ns (estimate), sample beat to the phase accumulators | core run 10, cfa643c | open |
-| core hold after the clock tree | met | +0.066 ns slow, +0.029 ns fast (estimate) | core run 10, cfa643c | met at the tree |
-| weight SRAM escape at core global route (BU-3) | no overflow, A_DOUT within 64 fF | no overflow; 3 A_DOUT nets over (worst 65.8 fF) | core run 10, cfa643c | open |
-| core global-route overflow | none | 9 (Metal4) | core run 10, cfa643c | open |
-| core utilization (own cells over free area) | 52% | 35.8% placed | core run 10, cfa643c | open |
+| core sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and clocks missed; 22 groups failed only on stale pending rows | core sign-off with `--record`, dab2939 | open |
+| core setup / hold, slow | met | -1.626 / -1.131 ns (fast hold -0.828 ns), weight SRAMs 2 and 3 | core sign-off, dab2939 | open |
+| core recovery | met | -1.032 ns, core reset to the phase accumulators | core sign-off, dab2939 | open |
+| core skew at port registers | 0.5 ns | 1.093 ns (sample beat registers) | core sign-off, dab2939 | open |
+| flat timing across both levels | met | setup -1.626 ns, hold -1.131 ns (func, slow); partial sums into the combine -0.758 ns | `make check-flat-timing` on the sign-off run's netlists and SPEF, dab2939 | open |
+| core register clock insertion, slow | | 2.90 to 5.24 ns (2.03 ns spread); tiles' registers 3.07 to 4.42 ns | `make check-clocks`, dab2939 | see skew |
+| core DRC, LVS, equivalence, antennas, IR, gate-level bench | pass | pass | core sign-off, dab2939 | met |
+| weight SRAM escape at core global route (BU-3) | no overflow, A_DOUT within 64 fF | no overflow; 3 A_DOUT nets over at global route (worst 65.8 fF), 2 over at sign-off (worst 70.6 fF, fast) | core run 10, cfa643c; core sign-off, dab2939 | open |
+| core global-route overflow | none | 9 (Metal4), routed with no violation | core run 10, cfa643c | open |
+| core utilization (own cells over free area) | 52% | 35.8% placed; three attempts at a lower north band failed (`runs/core_utilization.rst`) | core run 10, cfa643c | open |
 | outline aspect | near 1.6:1 | 1.84 (3,454 x 1,879 um) | core run 10, cfa643c | open |
 | channels between tiles | at most 30 um | 29.76 um | core runs | met |
 | tile cells (planned 18,000 at 8 beam units) | estimate | 38,550 synthesized, 39,740 placed | `make synth-tile`, 90b9025; tile run 5 | see `doc/plan.rst`, Sizes |
 | core own cells (planned 15,000) | estimate | 17,129 synthesized | `make synth-core`, 90b9025 | near |
-| core detailed route | no violation | 0 violations in the first round; antenna rounds (217, then 12 nets) not finished | core run 10, cfa643c | open |
-| core GDS, sign-off, flat timing | done | not reached | | open |
+| TopMetal2 spacing in the core's GDS | 5 um beside wide lines | no TopMetal2 line wider than 5 um, no miss | `make check-tm2` on the core's GDS, dab2939 | met |
+| core detailed route | no violation | no violation, no antenna violation after three rounds of diodes | core run 10, cfa643c | met |
 
 `BEAM_UNITS` is 8. Six beam units come nearest the 18,000-cell estimate but form only 12 beams,
 below the 16 beams and 8.0 beams per cycle that the requirements ask for (`doc/plan.rst`, Sizes).
@@ -87,7 +99,7 @@ Other targets:
 | `make synth-tile`, `make synth-core` | netlists and per-unit counts in `build/<level>/` |
 | `make place-tile`, `make tile` | placed tile; routed tile with GDS, LEF, Liberty a corner, netlist, SPEF and SDC |
 | `make place-core`, `make cts-core`, `make groute-core` | core placement, clock tree, global route |
-| `make route-core`, `make core` | core detailed route, GDS and hand-off views (not yet run to the end) |
+| `make route-core`, `make eco-core`, `make core` | core detailed route, ECO on extracted parasitics, GDS, report and hand-off views |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 | `make check-bu3` | BU-3 on the core's global route |
 | `make check-latency`, `check-xprop`, `check-tm2` | latency, four-state reset, TopMetal2 spacing (each with a `-bad` target) |
