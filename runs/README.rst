@@ -233,7 +233,7 @@ of each run is in the file named in the last column.
    * - core
      - run 10, ECO of loads and fanout, sign-off
      - dab2939
-     - GDS, views, full sign-off (SIGNOFF FAIL)
+     - GDS, views, full sign-off (SIGNOFF FAIL at dab2939 on stale pending rows, SIGNOFF OPEN at ffaec2b)
      - -1.626 (sign-off)
      - -614.6
      - -1.131 (slow, sign-off)

@@ -274,7 +274,9 @@ SRAMs as black boxes, the tile by its own passing run), equivalence, antennas, g
 placement, routing, macros, crossings, constraints, power, coverage, mutants, the bench on RTL
 and on the routed netlist (24 of 24 runs) and the level checks all passed. Twenty-two groups are
 marked FAIL only because their pending rows, written before the core was routed, had nothing
-left to excuse, and those rows are gone. What is missed::
+left to excuse, and those rows are gone. The same run at ffaec2b, with only the pending list
+changed, ended SIGNOFF OPEN: 27 groups passed, and slack, clocks and electrical stay open, with
+the same figures. What is missed::
 
     slack  setup/func/slow   -1.6257 ns  weight SRAM 2 A_DOUT[36] to u_weight_mem.staged_words[612]_reg/D
            hold/func/slow    -1.1307 ns  u_regs.weight_data[25]_reg/Q to weight SRAM 2 A_DIN[25]

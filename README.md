@@ -12,13 +12,11 @@ the four tiles, eight SRAMs and its own logic.
 The design is **not signed off**. The tile is routed, has a GDS and its hand-off views, and its
 full sign-off ends `SIGNOFF PASS` (5775a32, `runs/tile_route.rst`). The core (run 10) is routed
 with no violation, has passed through its ECO stage and has a GDS and hand-off views; its full
-sign-off ends `SIGNOFF FAIL` (dab2939, `runs/signoff.csv`, `runs/core_route.rst`). Everything
-but timing, electrical limits and clocks passes there: DRC, LVS, equivalence, antennas, grid, IR
-drop, crossings, the bench on RTL and on the routed netlists, coverage and mutants. The other 22
-groups that the run marks FAIL failed only on pending rows written before the core was routed,
-which had nothing left to excuse and are removed. The
-misses follow from the core's clock tree, which clocks weight SRAMs 2 and 3 and the sample beat
-registers up to 1.6 ns after their neighbours. RTL freeze is declared (`doc/plan.rst`, RTL
+sign-off ends `SIGNOFF OPEN` (ffaec2b, `runs/signoff.csv`, `runs/core_route.rst`): 27 groups
+pass, among them DRC, LVS, equivalence, antennas, grid, IR drop, crossings, the bench on RTL and
+on the routed netlists, coverage and mutants, and slack, electrical limits and clocks are open.
+The misses follow from the core's clock tree, which clocks weight SRAMs 2 and 3 and the sample
+beat registers up to 1.6 ns after their neighbours. RTL freeze is declared (`doc/plan.rst`, RTL
 freeze): the pass called for no RTL change. What is open is listed below and in
 `signoff/pending`.
 
@@ -27,7 +25,7 @@ freeze): the pass called for no RTL change. What is open is listed below and in
 Figures name the run and commit that produced them. "Estimate" marks a figure from placement or
 global-route parasitics. The tile's sign-off figures are from its full run at 5775a32, after
 the ECO stage (`runs/tile_route.rst`); the core's from run 10 (`runs/core_route.rst`), whose
-sign-off ran at dab2939.
+sign-off ran at dab2939 and again, unchanged but for the pending list, at ffaec2b.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
@@ -46,7 +44,7 @@ sign-off ran at dab2939.
 | tile slew, capacitance, fanout | within limits | worst slew 1.815 ns of 2.507 ns | tile sign-off, 5775a32 | met |
 | tile utilization | 54% | 54.1% placed, 56.5% routed | tile run 5, c7c4265; `runs/tile_route.rst` | met at placement |
 | history-region congestion | no GCell above 90% after global routing | worst 80.6% | tile global route, f4546b1 | met |
-| core sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and clocks missed; 22 groups failed only on stale pending rows | core sign-off with `--record`, dab2939 | open |
+| core sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; slack, electrical and clocks open | core sign-off with `--record`, ffaec2b | open |
 | core setup / hold, slow | met | -1.626 / -1.131 ns (fast hold -0.828 ns), weight SRAMs 2 and 3 | core sign-off, dab2939 | open |
 | core recovery | met | -1.032 ns, core reset to the phase accumulators | core sign-off, dab2939 | open |
 | core skew at port registers | 0.5 ns | 1.093 ns (sample beat registers) | core sign-off, dab2939 | open |
