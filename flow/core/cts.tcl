@@ -3,6 +3,52 @@ source $::env(FLOW_DIR)/core/corners.tcl
 read_corners $out_dir/3_place.odb
 set block [ord::get_db_block]
 
+# SRAM READ DATA
+# Run 10's sign-off read up to 85 fF on A_DOUT nets against the SRAMs' 64 fF, where the flow
+# had left them: repair does not split a macro's long two-pin net. Each A_DOUT net whose pins
+# span more than SRAM_DOUT_BUFFER_UM gets a buffer beside the SRAM's pin (BU-3).
+set dbu [$block getDbUnitsPerMicron]
+set dout_master [[ord::get_db] findMaster $::env(SRAM_DOUT_BUFFER)]
+set dout_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x0 $pin_x
+    set x1 $pin_x
+    set y0 $pin_y
+    set y1 $pin_y
+    foreach load [$net getITerms] {
+      lassign [[$load getInst] getLocation] x y
+      set x0 [expr {min($x0, $x)}]
+      set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+    if {($x1 - $x0 + $y1 - $y0) <= $::env(SRAM_DOUT_BUFFER_UM) * $dbu} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $dout_master sram_dout_buf_$dout_buffers]
+    set pin_net [odb::dbNet_create $block sram_dout_$dout_buffers]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr dout_buffers
+  }
+}
+utl::info FLW 89 "SRAM read data: $dout_buffers A_DOUT nets buffered beside their pins"
+
 # SRAM CLOCK PINS
 # The tree builder puts every macro on a tree of its own, which clocked SRAMs well before the
 # registers around them. The SRAMs leave the clock net here and join the register tree below.
@@ -15,15 +61,68 @@ foreach inst [$block getInsts] {
   }
 }
 
+# REGIONS AND TAPS
+# Run 10's single tree spread its registers' arrivals over 2 ns: the builder's H-tree placed
+# its branch points over the tiles, legalisation moved them into the channels, and the branch
+# to weight SRAMs 2 and 3 zigzagged across u_tile2. The sinks are now split into regions that
+# hold no macro (north band in two halves, south band, the east columns, the tiles' clock
+# pins), each region has a tap buffer of its own, and the builder makes a tree below each tap.
+source $::env(FLOW_DIR)/core/clock_trunk.tcl
+set clock_port_net [[$block findBTerm clk] getNet]
+trunk::build_grid
+trunk::assign_regions $clock_port_net $::env(CTS_SPOT_REACH)
+trunk::make_taps $::env(CTS_TRUNK_BUFFER)
+foreach tap $trunk::taps {
+  [$trunk::tap_inst($tap) findITerm A] connect $clock_port_net
+}
+
 # CLOCK TREES
-# The kit's fanout limit of 8 binds the tree as well. The clock gates start subtrees of their
-# own, which the builder balances against the register tree and the tiles' insertion delay.
+# The kit's fanout limit of 8 binds the tree as well. Each region's tap net gets a tree, and
+# so does each clock gate's output and the AHB clock.
+set tree_nets {}
+foreach tap $trunk::taps {
+  if {$trunk::tap_kind($tap) eq "region" && [llength $trunk::tap_sinks($tap)] > $::env(CTS_CLUSTER_SIZE)} {
+    lappend tree_nets clknet_tap_$tap
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk ne "NULL"} {
+      lappend tree_nets [$gclk getName]
+    }
+  }
+}
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -repair_clock_nets
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
 report_cts -out_file $reports/cts_tree.txt
+
+# TRUNK
+# With the trees built, each tap's latency to its registers is measured (a tile's includes the
+# tile view's clock-tree path), and the trunk's chains are sized so that the taps' mean arrivals
+# agree, less a planned offset for some. The trunk is checked once more after legalisation.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+trunk::measure_taps [trunk::tile_insertion $::env(MACRO_LIBS_SLOW) slow] \
+  [trunk::tile_insertion $::env(MACRO_LIBS_FAST) fast]
+set trunk::offsets $::env(CTS_TAP_OFFSETS)
+set trunk_lines [trunk::build_trunk $clock_port_net $::env(CTS_STAGE_LENGTH) \
+  $::env(CTS_WIRE_DELAY) $::env(CTS_PAD_DELAY) $::env(CTS_TRUNK_TOLERANCE) $::env(CTS_TRUNK_BUFFER) \
+  $::env(CTS_CLUSTER_SIZE)]
+puts [join $trunk_lines \n]
+detailed_placement
+trunk::trim $::env(CTS_TRUNK_TOLERANCE) $::env(CTS_PAD_DELAY) $::env(CTS_TRUNK_BUFFER)
+detailed_placement
+set trunk_lines [trunk::report]
+puts [join $trunk_lines \n]
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the input of the nearest
 # leaf buffer on the same clock, so that it sits level with the registers of that leaf.
@@ -148,7 +247,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins f
 report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins fanout} \
   -digits 3 > $reports/cts_hold.txt
 report_clock_skew > $reports/cts_skew.txt
-set summary [list "# Generated by flow/core/cts.tcl" "SRAM clocks on the register tree: $hung"]
+set summary [list "# Generated by flow/core/cts.tcl" "SRAM clocks on the register tree: $hung" \
+  "A_DOUT nets buffered beside the SRAM: $dout_buffers"]
+lappend summary {*}$trunk_lines
 lappend summary [report_utilization cts]
 lappend summary {*}[timing_summary "after the tree and repair"]
 set channel [open $reports/cts_summary.txt w]
