@@ -139,10 +139,11 @@ Budgets
      - A placement channel of at least 100 um between the two rows holds the northern pair's
        registers.
      - core global route, ``make check-bu3`` (``runs/core_route.rst``). The weight SRAMs sit in
-       one row on the north edge, so no northern pair exists. Run 10 has no overflowing GCell
-       within 50 um of them and routes with no violation, but 3 ``A_DOUT`` loads exceed 64 fF
-       at global route (worst 65.8 fF) and 2 at the core's sign-off (worst 70.6 fF, fast
-       corner), so this finding is not yet shown.
+       one row on the north edge, so no northern pair exists. Each ``A_DOUT`` net longer than
+       120 um has a buffer beside the SRAM pin. Run 11's global route has no overflowing GCell
+       within 50 um of the SRAMs and its worst ``A_DOUT`` load is 52.8 fF (64 fF allowed), and
+       ``make check-bu3`` passes on it. Run 10, before the buffers, had 3 loads over 64 fF at
+       global route and 40 at its sign-off (slow corner).
    * - BU-4
      - Metal5 straps run parallel to the rotated output SRAMs' Metal4 supply stripes and miss them.
      - serious

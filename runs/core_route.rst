@@ -330,6 +330,92 @@ platform's clock wire values and placement estimates those two stages take 0.51 
 rose from 9 to 58, so the flow keeps the clock on every layer. A tree with its trunk in the
 north band, where most of the core's registers stand, is the next change to try.
 
+Run 11: region taps and a balanced trunk
+----------------------------------------
+
+Run 11 keeps run 10's floorplan and placement settings and changes two things ahead of the
+tree (``flow/core/cts.tcl``, ``flow/core/clock_trunk.tcl``).
+
+The tree builder no longer sees the whole clock net. The sinks are split into regions that hold
+no macro: the north band in two halves, the south band, the two columns east of the tile row,
+each tile's clock pin, groups of clock gates, and spots for the few registers in the channels
+that lie more than 250 um from any region. Each region gets a tap buffer at its sinks' centre
+and its own tree from the builder below it. A trunk then joins the taps to the port: a hub in the
+free cell where the slowest tap is fastest, and a chain of ``sg13g2_buf_16`` from the hub to
+each tap along the shortest path through free 10 um grid cells, at most 250 um a stage. Each
+chain is padded with buffers near the hub until the taps' mean arrivals agree. A tile's arrival
+counts the mean of its view's clock-tree-path arcs, and a gate group's counts the registers
+behind the gates, so gated and tiled registers are balanced with the rest. Pads are nearly all
+cell delay, while long chains carry wire delay, and the two scale differently between corners:
+balancing the slow corner alone left 0.46 ns between taps at the fast corner. The trunk balances
+the mean of the slow arrival and the fast arrival scaled to the slow corner. The output
+register's clock gate is clocked 0.3 ns late on purpose (``CORE_CTS_TAP_OFFSETS``), since
+``bo_ready`` reaches its enable and its budget counts from the registers' mean arrival.
+
+The second change is for BU-3: 490 of the 512 ``A_DOUT`` nets span more than 120 um and get a
+``sg13g2_buf_2`` beside the SRAM pin, and the flow's copy of the SRAM views holds ``A_DOUT`` to
+50 fF. Run 10's sign-off had read up to 85 fF on nets that the flow's own repair had left
+alone.
+
+Two faults were found on the way, with the tree stage run on run 10's placement. The first
+trunk placed each chain from the tap end, so every chain ran from the hub to its tap, back to
+the hub and out again, and global routing then read 9.8 ns of clock at ``u_tile1``. A chain
+whose path from the hub was shorter than its pads could not take them, and the balance stalled
+at 0.46 ns. Both are fixed. The tree stage of run 11 (11 minutes) gave::
+
+    tile_0       1 sinks  chain  7 +  1 pads  latency 1.797 / 0.791 ns  mean arrival 4.363 / 1.828 ns
+    north_0    617 sinks  chain  1 + 15 pads  latency 1.131 / 0.476 ns  mean arrival 4.336 / 1.759 ns
+    south      546 sinks  chain  7 +  4 pads  latency 1.434 / 0.609 ns  mean arrival 4.303 / 1.765 ns
+    east_1     284 sinks  chain 12 +  3 pads  latency 0.935 / 0.398 ns  mean arrival 4.344 / 1.782 ns
+    taps' mean arrivals less offsets, slow corner 4.257 to 4.447 ns, fast corner 1.748 to 1.914 ns
+    # after the tree and repair
+    slow setup wns -0.374 ns  tns -11.525 ns
+    slow hold wns 0.072 ns  tns 0.000 ns
+    fast hold wns 0.040 ns  tns 0.000 ns
+
+The taps agree within 0.19 ns at the slow corner, where run 10's registers spread over 2 ns.
+The pads and chains add about 250 ``sg13g2_buf_16``. The worst setup path left after the tree is
+``u_regs.enable_reg`` in the north band to the output buffer's frame count in the east column.
+Global routing took 10 minutes::
+
+    Metal4          372187        110106           29.58%             0 /  1 /  5
+    Total          2047869        712382           34.79%             0 /  1 /  5
+    weight SRAMs: 10534 GCells, 0 overflowed, worst usage 100% (Metal3 at 122 1750 um)
+    output SRAMs: 14950 GCells, 0 overflowed, worst usage 100% (Metal2 at 2981 1138 um)
+    A_DOUT loads: 512 nets, worst 52.8 fF (sram_dout_340), 0 over 64 fF
+    BU-3 faults: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10
+     - run 11
+   * - register clock arrival spread, slow (placement parasitics)
+     - 2.03 ns
+     - taps within 0.19 ns
+   * - setup / hold after the tree and repair
+     - -0.586 / +0.029 ns
+     - -0.374 / +0.040 ns
+   * - overflow after global routing
+     - 9 (Metal4)
+     - 5 (Metal4)
+   * - ``A_DOUT`` loads over 64 fF after global routing (worst)
+     - 3 (65.8 fF)
+     - 0 (52.8 fF)
+   * - setup / hold at slow, global-route parasitics
+     - -2.09 / -1.79 ns
+     - -6.32 / -0.28 ns
+   * - fast hold, global-route parasitics
+     -
+     - -0.43 ns
+
+BU-3 is shown at the core's global route: no overflow at the weight SRAMs and no ``A_DOUT`` load
+over 64 fF. Hold on the global route's parasitics is now small. The setup figure comes from one
+net: a partial-sum register of beam 1 placed at the top of ``u_tile0`` (284, 1,440 um) feeds the
+four-way sum in the east column, 2.7 mm away, and the global route's detours on that path give
+slews of up to 2.9 ns. The total is -162 ns against -973 ns in run 10.
+
 Next
 ----
 
