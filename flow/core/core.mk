@@ -229,6 +229,8 @@ route-core: groute-core
 CORE_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CORE_C_SPREAD := 0.12
 CORE_ECO_MARGIN := 5
+# Repair passes a round, each taking the nets driven by the last pass's buffers
+CORE_ECO_REPAIR_PASSES := 3
 CORE_ECO_SETUP_PASSES := 200
 CORE_ANTENNA_ROUNDS := 2
 # Setup and hold repair on run 10 added 2,967 cells and rerouted 6,299 nets in the north band,
@@ -252,7 +254,7 @@ eco-core: extract-core
 	  "flow/core/eco.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_DIR)/5_2_route.odb \
 	  $(foreach corner,slow fast,$(CORE_DIR)/5_2_route_$(corner).spef)" \
 	  $(CORE_SIGNOFF_ENV) ECO_MARGIN=$(CORE_ECO_MARGIN) ECO_SETUP_PASSES=$(CORE_ECO_SETUP_PASSES) \
-	  ECO_TIMING=$(CORE_ECO_TIMING) \
+	  ECO_TIMING=$(CORE_ECO_TIMING) ECO_REPAIR_PASSES=$(CORE_ECO_REPAIR_PASSES) \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco.tcl
 

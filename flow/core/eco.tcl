@@ -13,9 +13,6 @@ foreach object [concat [$block getNets] [$block getInsts]] {
     $object rename [string map {"\\_" "_"} $name]
   }
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_2_route_$corner.spef
-}
 
 # TIMING ECO
 # Loads, slews and timing are repaired on the routed core's extracted parasitics, with the
@@ -50,6 +47,95 @@ remove_fillers
 set nets_before [net_states]
 set cells_before [cell_states]
 
+# The global router's layers as in the global-route stage, with TopMetal1 open but empty
+proc start_repair {} {
+  set_routing_layers -signal Metal2-TopMetal1
+  set_global_routing_layer_adjustment TopMetal1 1.0
+  global_route -start_incremental
+}
+
+# Repair reads the extracted parasitics of the nets it leaves alone and global-route estimates
+# of the nets it changes. With no estimate at all it falls back to wire load models and sizes
+# new buffers for no wire, so the estimate sets its source and the SPEF is read over it.
+start_repair
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_2_route_$corner.spef
+}
+puts [join [timing_summary "before the ECO, extracted parasitics"] \n]
+
+# Fanout repair splits a net behind the weakest buffer it may use and leaves that buffer's own
+# net to a later pass. On the SRAM write data this left a buf_1 driving 800 um of wire and five
+# diodes, so the two smallest buffers and the delay cells are kept out of repair, and repair
+# runs again until a pass changes nothing.
+proc repair_loads {} {
+  set weak {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd3_1}
+  set_dont_use $weak
+  unset_case_analysis [get_ports scan_en]
+  for {set pass 0} {$pass < $::env(ECO_REPAIR_PASSES)} {incr pass} {
+    set cells [cell_states]
+    repair_design -cap_margin $::env(ECO_MARGIN) -slew_margin $::env(ECO_MARGIN)
+    if {[cell_states] eq $cells} {
+      break
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  unset_dont_use $weak
+}
+
+# Legalizing and routing the changes
+proc route_changes {cells_before nets_before} {
+  set block [ord::get_db_block]
+  if {[cell_states] eq $cells_before} {
+    global_route -end_incremental
+    set_routing_layers -signal Metal2-Metal5
+    return {0 0 0}
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets 0
+  dict for {name pins} [net_states] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr nets
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+  set changed [expr {[dict size $cells_before] - [llength $locked]}]
+  global_connect
+  # The global route kept 9 GCells of overflow, so the incremental route is allowed to end with
+  # congestion after a few iterations rather than fail.
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
+  set_routing_layers -signal Metal2-Metal5
+  detailed_route -save_guide_updates -droute_end_iter 64 -verbose 1 \
+    -output_drc $::reports/eco_drc.rpt
+  return [list $added $changed $nets]
+}
+
+repair_loads
+if {$::env(ECO_TIMING)} {
+  repair_timing -setup -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # SRAM CLOCK TAPS
 # The tree stage fed each weight SRAM's clock buffer from the net into a register leaf, which
 # left that net with nine sinks against the kit's fanout limit of eight. The net's driver is
@@ -83,60 +169,19 @@ foreach buffer [$block getInsts] {
   incr clones
 }
 global_connect
-puts [join [timing_summary "before the ECO, extracted parasitics"] \n]
-# The global router's layers as in the global-route stage, with TopMetal1 open but empty
-set_routing_layers -signal Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -cap_margin $::env(ECO_MARGIN) -slew_margin $::env(ECO_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-if {$::env(ECO_TIMING)} {
-  repair_timing -setup -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
-  set_case_analysis 0 [get_ports scan_en]
-}
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
-      [list [[$inst getMaster] getName] [$inst getLocation]] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+set violations 0
+lassign [route_changes $cells_before $nets_before] added changed eco_nets
+puts "timing ECO: $added cells added, $changed changed, $eco_nets nets routed again"
+if {$eco_nets} {
+  set violations [detailed_route_num_drvs]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set eco_nets 0
-dict for {name pins} [net_states] {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr eco_nets
-  }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-set changed [expr {[dict size $cells_before] - [llength $locked]}]
-puts "timing ECO: $added cells added, $changed changed, $eco_nets nets to route again"
-global_connect
-# The global route kept 9 GCells of overflow, so the incremental route is allowed to end with
-# congestion after a few iterations rather than fail.
-global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
-set_routing_layers -signal Metal2-Metal5
-detailed_route -save_guide_updates -droute_end_iter 64 -verbose 1 \
-  -output_drc $reports/eco_drc.rpt
-set violations [detailed_route_num_drvs]
 
 # ANTENNAS
 # The rerouted nets can break the antenna rule again, and each round reroutes the nets that got
-# a diode.
+# a diode. A diode is a load like any other, so a round can take a net past the fanout limit of
+# eight or its load limit, and repair follows every round.
+set repaired_nets 0
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   if {![check_antennas -report_file $reports/eco_antenna_$round.txt]} {
     break
@@ -147,6 +192,24 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   detailed_route -save_guide_updates -droute_end_iter 64 -verbose 1 \
     -output_drc $reports/eco_drc.rpt
   set violations [detailed_route_num_drvs]
+
+  set cells [cell_states]
+  set nets [net_states]
+  start_repair
+  # Repair after a round works on placement estimates. Its global-route trees, read back from
+  # the saved guides, can miss pins (RSZ-0074), and repair refuses to start while the diodes
+  # wait for an estimate (EST-0104).
+  estimate_parasitics -placement
+  repair_loads
+  lassign [route_changes $cells $nets] round_added round_changed round_nets
+  puts "antenna round $round: $round_added cells added, $round_changed changed,\
+    $round_nets nets routed again"
+  incr added $round_added
+  incr changed $round_changed
+  incr repaired_nets $round_nets
+  if {$round_nets} {
+    set violations [detailed_route_num_drvs]
+  }
 }
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.txt]
 check_placement -verbose
@@ -161,6 +224,7 @@ check_supplies
 # REPORTS
 set lines [list "# Generated by flow/core/eco.tcl" \
   "timing ECO: $added cells added, $changed changed, $eco_nets nets routed again" \
+  "repair after antenna rounds: $repaired_nets nets routed again" \
   "routing violations: $violations" "antenna violations: $antenna_nets" [report_utilization eco]]
 set channel [open $reports/eco.txt w]
 puts $channel [join $lines \n]
