@@ -233,10 +233,10 @@ CORE_ECO_MARGIN := 5
 CORE_ECO_REPAIR_PASSES := 3
 CORE_ECO_SETUP_PASSES := 200
 CORE_ANTENNA_ROUNDS := 2
-# Setup and hold repair on run 10 added 2,967 cells and rerouted 6,299 nets in the north band,
-# whose detailed route still had 1,839 violations after nine iterations (75 minutes). Until the
-# clock tree's skew is cured the ECO repairs loads, slews and fanout only.
-CORE_ECO_TIMING := 0
+# On run 10's tree, setup and hold repair added 2,967 cells, mostly hold buffers for the tree's
+# skew, and the reroute did not converge. With run 11's balanced tree the routed core reads hold
+# -0.26 ns and a few long partial-sum paths at -6.1 ns, so the ECO repairs timing as well.
+CORE_ECO_TIMING := 1
 CORE_SIGNOFF_ENV = $(CORE_ENV) \
   MACRO_LIBS_SLOW="$(CORE_SRAM_LIB_SLOW) $(TILE_DIR)/gsbf_tile_slow.lib" \
   MACRO_LIBS_FAST="$(CORE_SRAM_LIB_FAST) $(TILE_DIR)/gsbf_tile_fast.lib"
