@@ -129,8 +129,10 @@ proc route_changes {cells_before nets_before} {
 }
 
 repair_loads
+# Removing a buffer merges two nets, and the incremental global route stops on a merged net it
+# does not hold (GRT-0013), so repair keeps every buffer.
 if {$::env(ECO_TIMING)} {
-  repair_timing -setup -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
+  repair_timing -setup -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES) -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
   set_case_analysis 0 [get_ports scan_en]
