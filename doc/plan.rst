@@ -322,7 +322,7 @@ is 3,454.08 x 1,878.66 um.
 
 Core utilization is the core's own standard-cell area over the core area left after the tile
 footprints, the tile channels, the SRAM footprints and their halos. At this outline that free area
-is 1.53 mm2 and the placed core's own cells (546,875 um2 with scan and repair) fill 35.8% of it,
+is 1.53 mm2 and the placed core's own cells (550,126 um2 with scan and repair, run 11) fill 36.0% of it,
 short of the 52% target, and the aspect is 1.84 against the 1.6 asked for. Both follow from the
 row of tiles and from the bands and the channel that global routing needed, each of which grew
 the outline. Three attempts at a lower north band (185, 245 and 249 um) either did not place or
@@ -332,8 +332,12 @@ their own target and the weight SRAMs would then need a 2 x 2 block with a talle
 
 Clock trees. Both levels build their trees with clusters of at most 8 sinks, for the kit's fanout
 limit. The tile's registers see 1.43 to 1.77 ns of insertion at the slow corner. At the core the
-tree builder balances the register tree, the subtrees behind the clock gates and the tiles'
-insertion delay from their views. The SRAMs are taken off the builder's macro tree and hung on the
+sinks are split into regions that hold no macro (the north band in two halves, the south band,
+the columns east of the tiles, each tile's clock pin, groups of clock gates), the tree builder
+makes a tree below a tap buffer in each, and a trunk of buffer chains through the channels joins
+the taps to the port. The chains are padded until the taps' mean arrivals agree, a tile's
+counting its view's insertion delay and a gate group's the registers behind the gates, and the
+output register's clock gate is clocked 0.3 ns late for ``bo_ready``. The SRAMs are hung on the
 register tree through a buffer each. The weight SRAMs take the input of the nearest register leaf,
 and the output SRAMs the net that feeds the output register's clock gate.
 
@@ -407,19 +411,21 @@ which already lies at the target. Its north band of 181 um did not route, and th
      - core
    * - utilization, placed
      - 54.1%
-     - 35.8%
+     - 36.0%
    * - utilization, routed
      - 56.5%
-     - 42.3%
+     - 43.2%
    * - register clock insertion
      - 1.43 to 1.77 ns, 0.34 ns spread
-     - 2.90 to 5.24 ns, 2.03 ns spread
+     - 3.92 to 5.16 ns, 0.82 ns spread
    * - skew at port registers (sign-off)
      - 0.249 ns
-     - 1.093 ns, against 0.5 ns
+     - within 0.5 ns
 
 The tile's figures are from its signed-off run (5775a32), its insertion from the final stage's
-clock report. The core's are from run 10 after its ECO: the routed area counts every own cell
-but fill (2,871 antenna diodes included), the insertion is from the flat clock check, and the
-skew from the core's sign-off run at dab2939 (``runs/core_route.rst``). The core's tree misses
-its skew limit, and that is the core's next change, in the flow and not in the RTL.
+clock report. The core's are from run 11 after its ECO: the routed area counts every own cell
+but fill (2,887 antenna diodes included), the insertion is from the flat clock check, and the
+skew from the core's sign-off run at 62d21b9 (``runs/core_route.rst``). Run 10's tree had
+spread the core's registers over 2.03 ns and missed the skew limit (1.093 ns). The core's
+remaining misses are a few long paths and one reset net, which the flow's ECO can reach, so the
+freeze stands.

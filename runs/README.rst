@@ -274,3 +274,25 @@ of each run is in the file named in the last column.
      - not routed
      - 645,115 at global route
      - ``core_utilization.rst``
+   * - core
+     - run 11, region taps and trunk, ``A_DOUT`` buffers
+     - 092e500
+     - global route (BU-3 shown, ``make check-bu3`` passes)
+     - -0.374 (after the tree)
+     - -11.5
+     - +0.040 (fast, after the tree)
+     - 5
+     - not routed
+     - 550,126 placed
+     - ``core_route.rst``
+   * - core
+     - run 11, route, ECO with setup and hold repair, sign-off
+     - 62d21b9
+     - GDS, views, full sign-off (SIGNOFF OPEN: slack, clocks, electrical)
+     - -0.630 (sign-off)
+     - -7.774
+     - met (sign-off)
+     - 0 (incremental, ECO)
+     - 0 (router and sign-off deck)
+     - 659,663 routed
+     - ``core_route.rst``

@@ -416,13 +416,118 @@ net: a partial-sum register of beam 1 placed at the top of ``u_tile0`` (284, 1,4
 four-way sum in the east column, 2.7 mm away, and the global route's detours on that path give
 slews of up to 2.9 ns. The total is -162 ns against -973 ns in run 10.
 
+Run 11: detailed route, ECO and final database
+-----------------------------------------------
+
+Detailed routing took 77 minutes at 6 threads, with violations by iteration 23,131, 6,480,
+5,695, 420, 254 and so on to none. Three antenna rounds took 227 nets to 12, 1 and 0, each
+round's route ending clean. On the route's own extraction (``flow/core/extract.tcl``)::
+
+    register clock arrival, slow: min 0.776 max 5.183 ns   (the minimum is the AHB clock)
+    u_weight_mem.g_sram[0].u_sram.u_macro/A_CLK arrival, slow: 4.608 ns
+    u_weight_mem.g_sram[3].u_sram.u_macro/A_CLK arrival, slow: 4.753 ns
+    slow setup wns -6.130 ns  tns -300.196 ns
+    slow hold wns -0.259 ns  tns -2.113 ns
+    fast hold wns -0.211 ns  tns -4.566 ns
+
+The weight SRAMs now take their clock within 0.15 ns of each other, against 1.56 ns in run 10,
+and hold is small. The setup figure is the partial sums of beam 1 again, now with a slew of up to
+2.9 ns on the long wire from ``u_tile0``'s north edge to the east column. The ECO therefore
+repairs timing once more (``CORE_ECO_TIMING``). Its load repair now runs on global-route
+estimates of the nets it changes, with the extracted parasitics kept for the rest, leaves
+``sg13g2_buf_1``, ``sg13g2_buf_2`` and the delay cells out, and repeats after each antenna
+round. On run 10's routed database that repair alone took the flow's slew misses from 13 to 0
+and its load misses other than ``A_DOUT`` from 2 to 0. Setup repair's buffer removal merged a
+net that the incremental global route did not hold (GRT-0013), so setup repair keeps every
+buffer. The ECO took 33 minutes::
+
+    repair_design: 23 buffers and 3 resized cells in 29 nets, then 9 nets
+    setup repair: -3.757 to -0.234 ns, 199 cells resized, 26 buffers
+    hold repair: 280 buffers, +0.042 ns (margin 0.05 ns)
+    timing ECO: 356 cells added, 212 changed, 1062 nets routed again
+    repair after antenna rounds: 20 nets routed again
+    routing violations: 0
+    antenna violations: 0
+
+The report stage's extraction of the final database gives::
+
+    slow setup wns -0.630 ns  tns -7.847 ns
+    slow hold wns 0.166 ns  tns 0.000 ns
+    fast setup wns 1.305 ns  tns 0.000 ns
+    fast hold wns 0.039 ns  tns 0.000 ns
+
+The worst setup paths left are the same partial sums of beam 1 (-0.630 ns), whose first gate
+(``u_combine.cell_1310``, ``sg13g2_nand2_2``) drives 0.48 pF across the die with a slew of
+2.35 ns, under the kit's 2.5 ns limit, so load repair leaves it; weight SRAM 3's read into the
+AHB read half (-0.303 ns); and the core reset into the pointing words (-0.13 ns).
+
+Run 11: sign-off
+----------------
+
+``signoff run signoff/gsbf_core.toml -j 8 --record`` at 62d21b9 ended SIGNOFF OPEN after 60
+minutes, 58 of them in DRC: 27 groups pass, among them hold at every corner and mode, the skew
+at the port registers, DRC (main and extra rules, density not checked), LVS, equivalence,
+antennas, grid, IR drop, crossings, the bench on RTL and on the routed netlist (24 of 24 runs),
+coverage and mutants. The pending rows that the run read still carried run 10's reasons; they now
+carry run 11's. Open::
+
+    slack  setup/func/slow     -0.6295 ns  tile_sum[22] of beam 1, part 0, to beam_sum[0][39]; 90 of 12,523 endpoints, -7.774 ns in all
+           recovery/func/slow  -0.13245 ns u_core_reset.stages[1]_reg/Q to u_pointing.active_word[566]_reg/RESET_B; 17 of 1,689 endpoints
+    clocks slew/typ            173.07 ps (at most 150) at u_ahb_reset.stages[1]_reg/CLK, 1 of 4,783 pins
+    electrical slew/slow       2 pins at 2.57 ns (at most 2.507): wire7785/A and tile_antenna_1810/A
+    figures: setup_slack_ns=-0.6295 hold_slack_ns=0.027282 power_mw=240.4 cell_area_um2=6.5966e+05
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 10
+     - run 11
+   * - setup, slow
+     - -1.626 ns
+     - -0.630 ns (90 endpoints)
+   * - hold, worst corner
+     - -1.131 ns
+     - +0.027 ns
+   * - recovery, slow
+     - -1.032 ns
+     - -0.132 ns (17 endpoints)
+   * - skew at port registers
+     - 1.093 ns (limit 0.5)
+     - within the limit
+   * - clock-pin slew, typical
+     - 889 ps on 15 pins
+     - 173 ps on 1 pin
+   * - slew and load misses
+     - 13 and 42
+     - 2 and 0
+   * - power
+     - 237.0 mW
+     - 240.4 mW
+
+Flat timing across both levels (``make check-flat-timing``) gives the same setup and one hold
+miss that the core's sign-off, which times the tile by its views, does not see: -0.018 ns at the
+fast corner from ``u_tile1`` into a partial-sum register of beam 1. The flat clock check passes::
+
+    func   slow   clk   core             4691   3.9213   4.3341   4.6782   5.1563   0.8221
+    func   slow   clk   u_tile0        tile mean minus core mean +0.513 ns
+    func   slow   clk   u_tile2        tile mean minus core mean -0.226 ns
+    func   slow   clk   u_tile3        tile mean minus core mean +0.358 ns
+    func   slow   partial_sums     0.059    0.287  u_combine.g_sum[1].g_part[1].tile_sum[25]_reg/D
+    func   fast   partial_sums     3.625   -0.018  u_combine.g_sum[1].g_part[1].tile_sum[25]_reg/D
+
+The scan shift simulation flushed all six chains (17,587 flops) on run 11's final database, and
+``make check-tm2`` passed on its GDS.
+
 Next
 ----
 
-- A core clock tree with its trunk in the north band and balanced branches, from which the
-  weight SRAMs 2 and 3, the sample beat registers and the partial-sum registers take their clock
-  level with their neighbours; then the ECO's timing repair again.
-- Buffer the three to five ``A_DOUT`` nets over 64 fF beside the SRAM pins.
-- Reset distribution to the phase accumulators (recovery -1.03 ns).
-- The output SRAMs back on register leaves, with delay ahead of the output register's clock gate.
-- Repair on global-route parasitics (``CORE_GROUTE_REPAIR``), not yet tried on run 10.
+- Load repair in the ECO to a slew target well under the kit's 2.5 ns (placement repair works to
+  0.75 ns), so that the long partial-sum nets of beam 1 and the tile-diode net get buffers. A
+  probe of this is recorded above.
+- A trunk balance on the routed core's extraction: after routing, ``u_tile0`` and ``u_tile3``,
+  whose chains run down the channels, sit 0.36 to 0.51 ns after the core's mean, and
+  ``u_tile2`` 0.23 ns before it (flat clock check), where placement estimates had them within
+  0.2 ns. The pads near the hub can be moved by the ECO.
+- The AHB clock's tree: one register pin at 173 ps of clock slew at the typical corner.
+- Reset distribution to the pointing words (recovery -0.132 ns on 17 endpoints).
