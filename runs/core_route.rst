@@ -519,15 +519,34 @@ fast corner from ``u_tile1`` into a partial-sum register of beam 1. The flat clo
 The scan shift simulation flushed all six chains (17,587 flops) on run 11's final database, and
 ``make check-tm2`` passed on its GDS.
 
+Probe: ECO load repair to a 1.0 ns slew target
+----------------------------------------------
+
+A copy of the ECO script with ``set_max_transition 1.0`` ahead of its load repair was run on run
+11's routed database in a scratch folder, outside the flow. Load repair then found 104 slew
+misses and added 116 buffers in 117 nets, setup repair ended at the same -0.234 ns on global-route
+estimates, and the ECO added 457 cells and rerouted 1,248 nets, ending with one routing
+violation. On the flow's extraction::
+
+    slow setup wns -0.678 ns  tns -7.578 ns
+    slow hold wns 0.168 ns  tns 0.000 ns
+    fast hold wns 0.040 ns  tns 0.000 ns
+
+The worst paths are still the partial sums of beam 1 (now from ``tile_sum[28]``), so a tighter
+slew target alone does not close them, and the flow keeps the kit's limit. Those registers stand
+at the top of ``u_tile0``, 2.7 mm from the four-way sum in the east column, and the path needs
+its wire buffered as a whole or the registers placed near the sum.
+
 Next
 ----
 
-- Load repair in the ECO to a slew target well under the kit's 2.5 ns (placement repair works to
-  0.75 ns), so that the long partial-sum nets of beam 1 and the tile-diode net get buffers. A
-  probe of this is recorded above.
+- The partial sums of beam 1 (setup -0.630 ns): buffer the 2.7 mm path from the top of
+  ``u_tile0`` to the east column as a whole, or hold its registers near the four-way sum in
+  placement. A tighter slew target in the ECO alone did not help (probe above).
 - A trunk balance on the routed core's extraction: after routing, ``u_tile0`` and ``u_tile3``,
   whose chains run down the channels, sit 0.36 to 0.51 ns after the core's mean, and
   ``u_tile2`` 0.23 ns before it (flat clock check), where placement estimates had them within
   0.2 ns. The pads near the hub can be moved by the ECO.
 - The AHB clock's tree: one register pin at 173 ps of clock slew at the typical corner.
 - Reset distribution to the pointing words (recovery -0.132 ns on 17 endpoints).
+- The long net with a tile diode at 2.57 ns of slew.
