@@ -53,3 +53,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_beams_per_cycle"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6040000
