@@ -12,7 +12,8 @@ set core_floorplan [expr {[info exists ::env(CORE_FLOORPLAN)] ? $::env(CORE_FLOO
 # expected placed area, and the repair growth moves from run to run by less than that. The
 # core's outline follows from the tiles and SRAMs, so its own cells are held only below what
 # routes: a final 68% has routed clean on four layers and 74% has not, and the clock tree and
-# the repairs after it add about 4 points.
+# the repairs after it add about 4 points. Below its target, or off the planned aspect, the core
+# fails unless the miss stands in the pending list.
 set tile_placed_tolerance 1.0                   ;# points over the target
 set core_placed_bar_pct 64.0
 set sizing_tolerance 0.5                        ;# points, from rounding the outline to rows and sites
@@ -21,8 +22,14 @@ set sram_channel_um 100.0                       ;# at least, between facing SRAM
 set output_sram_reach_um 300.0                  ;# output SRAM channel to the east edge
 set sram_halo_um 0.0                            ;# the flow's, at the core
 
+set core_aspect_target 1.6
+set core_aspect_tolerance 0.1
+set core_placed_floor_tolerance 1.0             ;# points under the target
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+
 set passed 0
 set failed 0
+set listed 0
 
 proc result {level item ok text} {
   global passed failed
@@ -33,6 +40,37 @@ proc result {level item ok text} {
     incr failed
     puts [format "FAIL  %-10s %-24s %s" $level $item $text]
   }
+}
+
+# A miss that stands in the pending list under its own key is reported as listed, not failed.
+proc pending_reason {key} {
+  if {![file readable $::pending_file]} {
+    error "cannot read the pending list $::pending_file"
+  }
+  set channel [open $::pending_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> row reason] && $row eq $key} {
+      return $reason
+    }
+  }
+  return ""
+}
+
+proc judged {level item ok text key} {
+  global listed
+  if {$ok} {
+    result $level $item 1 $text
+    return
+  }
+  set reason [pending_reason $key]
+  if {$reason eq ""} {
+    result $level $item 0 "$text, and no pending row $key"
+    return
+  }
+  incr listed
+  puts [format "LIST  %-10s %-24s %s (pending as %s)" $level $item $text $key]
 }
 
 proc note {level item text} {
@@ -405,7 +443,7 @@ proc free_area {block} {
 # The tile's outline is sized from its own cells times the expected growth to placement, so
 # its floorplan must meet the target with that growth. The core's outline follows from the
 # tiles and SRAMs, so it may come out below the target.
-proc check_utilization {level database floorplan target setting placed_bar growth {sized_from_cells 1}} {
+proc check_utilization {level database floorplan target setting placed_bar growth {sized_from_cells 1} {placed_floor 0.0} {pending_key ""}} {
   global sizing_tolerance
   result $level utilization/setting [expr {[string is double -strict $setting] && $setting == $target}] \
     "the flow sizes the floorplan at '$setting'%, target $target%"
@@ -422,9 +460,13 @@ proc check_utilization {level database floorplan target setting placed_bar growt
   set cells [cell_area $block]
   set percent [expr {100.0 * $cells / $free}]
   set scan_points [expr {100.0 * [scan_growth $database $block] / $free}]
-  result $level utilization/placed [expr {$percent <= $placed_bar}] [format \
-    "%.1f%% (%.0f um2 of cells in %.0f um2, %.1f points of it from scan flops), at most %.1f%%" \
-    $percent $cells $free $scan_points $placed_bar]
+  set text [format "%.1f%% (%.0f um2 of cells in %.0f um2, %.1f points of it from scan flops), %.1f%% to %.1f%%" \
+    $percent $cells $free $scan_points $placed_floor $placed_bar]
+  if {$pending_key eq ""} {
+    result $level utilization/placed [expr {$percent >= $placed_floor && $percent <= $placed_bar}] $text
+  } else {
+    judged $level utilization/placed [expr {$percent >= $placed_floor && $percent <= $placed_bar}] $text $pending_key
+  }
 
   if {![file exists $floorplan]} {
     result $level utilization/floorplan 0 "no floorplan database $floorplan"
@@ -438,6 +480,16 @@ proc check_utilization {level database floorplan target setting placed_bar growt
     [format "the floorplan's cells times %.3f fill %.1f%% of it, target %.1f%% %s %.1f" $growth \
     $sized_percent $target [expr {$sized_from_cells ? "within" : "or less, plus"}] $sizing_tolerance]
   odb::dbDatabase_destroy $sized
+}
+
+# ASPECT
+proc check_aspect {level database target tolerance pending_key} {
+  set block [[$database getChip] getBlock]
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  judged $level aspect [expr {abs($aspect - $target) <= $tolerance}] \
+    [format "die %.1f x %.1f um, aspect %.2f, target %.1f within %.1f" [microns $block [$die dx]] \
+    [microns $block [$die dy]] $aspect $target $tolerance] $pending_key
 }
 
 # PIN SIDES
@@ -805,7 +857,9 @@ if {[file exists $core_database]} {
     set sram_halo_um $halo
   }
   guarded gsbf_core utilization check_utilization gsbf_core $core $core_floorplan 52.0 \
-    [setting CORE_UTILIZATION] $core_placed_bar_pct 1.0 0
+    [setting CORE_UTILIZATION] $core_placed_bar_pct 1.0 0 [expr {52.0 - $core_placed_floor_tolerance}] \
+    core_utilization
+  guarded gsbf_core aspect check_aspect gsbf_core $core $core_aspect_target $core_aspect_tolerance core_aspect
   guarded gsbf_core pins check_pins gsbf_core $core {smp_* south bo_* east ahb_* west clk west hclk west rst_n west hresetn west scan_* west test_mode west}
   guarded gsbf_core macros check_core_macros gsbf_core $core
   set lengths [lmap {name chain} $tile_chains {lindex $chain 1}]
@@ -815,7 +869,7 @@ if {[file exists $core_database]} {
   note gsbf_core database "no placed database $core_database yet"
 }
 
-puts "floorplan check: $passed passed, $failed failed"
+puts "floorplan check: $passed passed, $failed failed, $listed listed as pending"
 if {$failed} {
   exit 1
 }
