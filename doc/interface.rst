@@ -508,9 +508,13 @@ set.
      - outcome
    * - pointing load and AHB access on one weight SRAM in one cycle
      - the load goes first, and the AHB access waits
-   * - AHB write to a word while it is being staged
-     - order free: the staged word is the old or the new value, whichever reached the SRAM first.
-       Arm again after writing a pointing.
+   * - AHB write to a word of the pointing being staged
+     - cannot happen. The slave passes one transfer at a time, and the access after the arm
+       reaches the core only once the arm's acknowledge has crossed to the AHB side and back.
+       That takes more than ten ``clk`` cycles at the nominal clocks, and the load's four reads
+       take four, so the priority of the row above never acts at the ports. An ``hresetn`` that
+       ends the arm's transfer early holds the next access off for longer, by its minimum length.
+       The staged words are those written before the arm. Arm again after writing a pointing.
    * - arming again during a load
      - the load restarts with the new pointing, and ``staged`` stays clear until it completes
    * - staging complete after the count has passed

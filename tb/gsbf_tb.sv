@@ -252,7 +252,7 @@ module gsbf_tb;
     logic [15:0] next_event;
   } hyp_t;
 
-  typedef enum int {EV_NONE, EV_ARM, EV_STAGED, EV_RESTAGE, EV_SHIFT} event_kind_t;
+  typedef enum int {EV_NONE, EV_ARM, EV_STAGED, EV_SHIFT} event_kind_t;
 
   typedef struct {
     event_kind_t kind;
@@ -263,9 +263,6 @@ module gsbf_tb;
     logic [15:0][63:0] words;
     logic [2:0] shift;
     int arm_id;
-    int beam;                                    // half word written during a load
-    int half;
-    logic [31:0] value;
   } event_t;
 
   event_t events[$];
@@ -274,7 +271,6 @@ module gsbf_tb;
   logic [63:0] id_used = 64'd1;
   int generation = 0;                            // counts model resets
   int arm_counter = 0;
-  int restage_writes = 0;
 
   logic [127:0] ring_data [RING][HYPS];
   logic [63:0] ring_mask [RING][HYPS];
@@ -470,22 +466,10 @@ module gsbf_tb;
           h.staged_flag = 1'b1;
         end
       end
-      EV_RESTAGE: begin
-        if (h.armed && h.staged_flag && h.arm_id == 16'(events[index].arm_id))
-          h.staged[events[index].beam][32 * events[index].half +: 32] = events[index].value;
-      end
       EV_SHIFT: h.shift = events[index].shift;
       default: ;
     endcase
     h.next_event = 16'(index + 1);
-  endfunction
-
-  // A half-word write that can no longer reach the staged words is passed
-  // over, so that outcomes differing only in it merge.
-  function automatic void skip_dead_writes(inout hyp_t h);
-    while (int'(h.next_event) < events.size() && events[h.next_event].kind == EV_RESTAGE
-           && (!h.armed || h.arm_id != 16'(events[h.next_event].arm_id)))
-      h.next_event++;
   endfunction
 
   function automatic int slot_forced(longint t0);
@@ -615,10 +599,7 @@ module gsbf_tb;
           if (q > low)
             apply_event(base, q - 1);
           if (status_of(base) == value) begin
-            hyp_t kept;
-            kept = base;
-            skip_dead_writes(kept);
-            states.push_back(kept);
+            states.push_back(base);
             parents.push_back(i);
           end
         end
@@ -710,7 +691,6 @@ module gsbf_tb;
       logic [127:0] data;
       h = states[k];
       data = slot_compute(h, n);
-      skip_dead_writes(h);
       hyps[ids[k]] = h;
       next_alive[ids[k]] = 1'b1;
       add_candidate(r, data, ids[k]);
@@ -1202,7 +1182,6 @@ module gsbf_tb;
     bit h_inflight;
     int outcome;
     int event_index;
-    int restage_index;
     int event_generation;
     bit check;                                   // judge the read data on completion
   } ahb_req_t;
@@ -1272,39 +1251,10 @@ module gsbf_tb;
     return CORE_NORMAL;
   endfunction
 
-  // A write to a word of the pointing whose load is still open may reach the
-  // SRAM before or after the load reads it, so the model keeps both words.
-  function automatic void weight_write_taken(inout ahb_req_t r);
-    int word;
-    int arm_index;
-    event_t ev;
-    word = int'(r.addr[12:3]);
-    arm_index = -1;
-    for (int j = 0; j < events.size(); j++)
-      if (events[j].kind == EV_ARM)
-        arm_index = j;
-    if (arm_index < 0 || arm_index + 1 >= events.size() || events[arm_index + 1].kind != EV_STAGED
-        || events[arm_index + 1].done != NEVER || int'(events[arm_index].pointing) != word / 16)
-      return;
-    ev = events[arm_index + 1];
-    ev.kind = EV_RESTAGE;
-    ev.start = r.a_edge;
-    ev.beam = word % 16;
-    ev.half = int'(r.addr[2]);
-    ev.value = r.wdata;
-    r.restage_index = events.size();
-    r.event_generation = generation;
-    events.push_back(ev);
-    restage_writes++;
-  endfunction
-
   function automatic void ahb_address_taken(int id);
     ahb_req_t r;
     r = ahb_reqs[id];
     r.event_index = -1;
-    r.restage_index = -1;
-    if (r.write && r.hclass != CLASS_IGNORED && address_ok(r.addr, r.size) && r.addr < 16'h2000)
-      weight_write_taken(r);
     if (r.write && r.hclass != CLASS_IGNORED && address_ok(r.addr, r.size)
         && (r.addr == ADDR_SHIFT || (r.addr == ADDR_CTRL && r.wdata[1]))) begin
       event_t ev;
@@ -1315,9 +1265,6 @@ module gsbf_tb;
       ev.words = '0;
       ev.shift = '0;
       ev.arm_id = 0;
-      ev.beam = 0;
-      ev.half = 0;
-      ev.value = '0;
       if (reg_unsure[1] || reg_unsure[2] || reg_unsure[3] || reg_unsure[4])
         fail("bench: a pointing or SHIFT write with an unsettled register");
       if (r.addr == ADDR_SHIFT) begin
@@ -1427,8 +1374,6 @@ module gsbf_tb;
       else if (read_trusted(id))
         check_register_value(id);
     end
-    if (r.restage_index >= 0 && r.event_generation == generation && r.outcome == OUT_NOT)
-      events[r.restage_index].kind = EV_NONE;
     if (r.event_index >= 0 && r.event_generation == generation) begin
       if (r.outcome == OUT_PERFORMED)
         events[r.event_index].done = r.d_edge;
@@ -1556,7 +1501,6 @@ module gsbf_tb;
       ahb_reqs[ap_id].h_inflight = 1'b0;
       ahb_reqs[ap_id].outcome = OUT_NOT;
       ahb_reqs[ap_id].event_index = -1;
-      ahb_reqs[ap_id].restage_index = -1;
       ahb_reqs[ap_id].event_generation = -1;
       ahb_hsel <= ahb_reqs[ap_id].sel;
       ahb_htrans <= ahb_reqs[ap_id].trans;
@@ -2197,8 +2141,6 @@ module gsbf_tb;
   // POINTING SWITCHES
   int due_early = 0;
   int due_late = 0;
-  int staged_old = 0;
-  int staged_new = 0;
 
   task automatic expect_pointing(input int pointing, input bit late);
     reg_check(ADDR_STATUS);
@@ -2208,6 +2150,7 @@ module gsbf_tb;
 
   task automatic test_pointing();
     longint target;
+    longint closest;
     power_up();
     for (int p = 1; p <= 9; p++) begin
       plan_moving(p);
@@ -2342,22 +2285,22 @@ module gsbf_tb;
     if (due_early == 0 || due_late == 0)
       fail("bench: the sweep did not straddle the edge at which the arm lands");
 
-    // WEIGHT WRITE WHILE THE POINTING IS STAGED
-    // The write follows the arm back to back, as close as one bus allows. A
-    // flipped phase or y-gradient sign tells the old word from the new one.
+    // WEIGHT WRITE RIGHT BEHIND THE ARM
+    // The write follows the arm as closely as one bus allows and still reaches the SRAM after
+    // the load, so the model stages the words held when the arm was taken. A staged new word
+    // shows as wrong beams, since the top bit of its phase or y phase gradient is flipped.
+    closest = NEVER;
     for (int k = 0; k < 8; k++) begin
       int pointing;
       int beam;
       int half;
       int arm_id;
       int write_id;
-      logic [63:0] old_word;
       logic [63:0] new_word;
       pointing = 1 + k % 4;
       beam = rand_range(0, beam_total - 1);
       half = k % 2;
-      old_word = wmem[16 * pointing + beam];
-      new_word = old_word ^ (half ? 64'h8_0000_0000 : 64'h800);
+      new_word = wmem[16 * pointing + beam] ^ (half ? 64'h8_0000_0000 : 64'h800);
       reg_write(ADDR_NEXT_POINTING, pointing);
       set_switch_count(slot_count);
       ahb_pipeline = 1'b1;
@@ -2366,18 +2309,14 @@ module gsbf_tb;
       ahb_wait(arm_id);
       ahb_wait(write_id);
       ahb_pipeline = 1'b0;
+      if (ahb_reqs[write_id].a_edge - ahb_reqs[arm_id].a_edge < closest)
+        closest = ahb_reqs[write_id].a_edge - ahb_reqs[arm_id].a_edge;
       wait_staged();
-      resume_samples();
-      wait_collapse();
-      pause_samples();
-      if (hyps[first_alive()].active[beam] == new_word)
-        staged_new++;
-      else
-        staged_old++;
+      run_slots(8);
       expect_pointing(pointing, 1'b0);
+      check_weight_half(16 * pointing + beam, half);
     end
-    $display("pointing: a weight write right behind the arm was staged old %0d times and new %0d times (%0d writes met an open load)",
-             staged_old, staged_new, restage_writes);
+    $display("pointing: weight writes whose address phase came as close as %0d clk edges after the arm's left the old word staged", closest);
 
     finish_frame();
     wait_delivered();
@@ -2582,11 +2521,11 @@ module gsbf_tb;
       check_reset_values();
   endtask
 
-  int swept [2][3];                              // by reset and outcome: performed, not performed, either
+  int swept [3][3];                              // by hresetn, rst_n or both, and by outcome: performed, not performed, either
 
   // One transfer, and one reset pulse asserted a given number of clk edges
   // into it.
-  task automatic crossing_trial(input bit core, input bit write, input int offset);
+  task automatic crossing_trial(input bit core, input bit fabric, input bit write, input int offset);
     logic [15:0] addr;
     int id;
     real length;
@@ -2597,11 +2536,11 @@ module gsbf_tb;
     repeat (offset)
       @(posedge clk);
     #(0.2 + 0.6 * clk_period * real'(rand_range(0, 99)) / 100.0);
-    length = reset_length(core, !core);
+    length = reset_length(core, fabric);
     choose_pulse_start(length);
-    pulse_resets(core, !core, length);
+    pulse_resets(core, fabric, length);
     ahb_wait(id);
-    swept[core][ahb_reqs[id].outcome]++;
+    swept[core && fabric ? 2 : core][ahb_reqs[id].outcome]++;
     settle_after_reset();
     check_target(addr);
     check_canaries(core);
@@ -2651,7 +2590,7 @@ module gsbf_tb;
   task automatic test_crossing();
     int id;
     int span;
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 3; i++)
       for (int j = 0; j < 3; j++)
         swept[i][j] = 0;
     power_up();
@@ -2681,17 +2620,18 @@ module gsbf_tb;
     span = int'((ahb_reqs[id].d_time - ahb_reqs[id].a_time) / clk_period) + 4;
     $display("crossing: a write takes %0d wait states, swept over %0d clk edges", ahb_reqs[id].waits, span);
 
-    for (int core = 0; core < 2; core++)
+    for (int kind = 0; kind < 3; kind++)
       for (int write = 1; write >= 0; write--)
         for (int offset = 0; offset <= span; offset++)
-          crossing_trial(core == 1, write == 1, offset);
+          crossing_trial(kind != 0, kind != 1, write == 1, offset);
     for (int kind = 0; kind < 3; kind++)
       for (int write = 0; write < 2; write++)
         repeat (2)
           first_cycle_trial(kind != 1, kind != 0, write == 1);
-    $display("crossing: hresetn trials completed %0d, not taken %0d, open %0d; rst_n trials completed %0d, not performed %0d, open %0d",
+    $display("crossing: hresetn trials completed %0d, not taken %0d, open %0d; rst_n trials completed %0d, not performed %0d, open %0d; both together completed %0d, not performed %0d, open %0d",
              swept[0][OUT_PERFORMED], swept[0][OUT_NOT], swept[0][OUT_MAYBE],
-             swept[1][OUT_PERFORMED], swept[1][OUT_NOT], swept[1][OUT_MAYBE]);
+             swept[1][OUT_PERFORMED], swept[1][OUT_NOT], swept[1][OUT_MAYBE],
+             swept[2][OUT_PERFORMED], swept[2][OUT_NOT], swept[2][OUT_MAYBE]);
 
     pause_samples();
     finish_frame();
