@@ -44,8 +44,10 @@ Ordinary operation
      - Reading the 48-bit sample count in halves across a carry gives a count 2^32 off.
      - minor
      - Reading the low word captures the high word.
-     - ``registers``: low-then-high reads, checked only while the high word is 0, since a carry of
-       the low word needs 2^32 slots. The carry itself is not reached at the top level.
+     - ``registers``: low-then-high reads while the high word is 0, since a carry of the low word
+       needs 2^32 slots at the top level. The carry is reached by the unit bench
+       ``tb/gsbf_count_tb.sv`` in CI, which starts the count just below the carries of bits 16
+       and 32 and the 48-bit wrap (96 read pairs, 5 across the bit-32 carry).
    * - OP-5
      - At 6 or 7 beam units the low output SRAM would hold beams of both cycles.
      - minor
