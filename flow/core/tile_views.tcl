@@ -14,9 +14,10 @@ if {$::env(VIEW) eq "lef"} {
 # The tile once its clock tree is built, so that the core's tree is balanced against the tile's
 # insertion delay while the tile is routed. One corner a session, without driving cells or
 # derates.
+# The SDC is read at global level, so the global commands are the ones replaced.
 foreach command {set_driving_cell set_timing_derate} {
-  rename ::sta::$command ::sta::${command}_kept
-  proc ::sta::$command {args} {}
+  rename ::$command ""
+  proc ::$command {args} {}
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

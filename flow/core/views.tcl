@@ -13,9 +13,10 @@ if {$::env(VIEW) eq "lef"} {
 # One corner a session, since with several loaded the fast view takes the slow clock-to-output.
 # The view is written without driving cells, which write_timing_model would count into every
 # arc, and without derates, which the chip top applies itself.
+# The SDC is read at global level, so the global commands are the ones replaced.
 foreach command {set_driving_cell set_timing_derate} {
-  rename ::sta::$command ::sta::${command}_kept
-  proc ::sta::$command {args} {}
+  rename ::$command ""
+  proc ::$command {args} {}
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

@@ -16,9 +16,10 @@ if {$::env(VIEW) eq "lef"} {
 # to the tile's arcs itself. The clock-tree arcs stay, so that the core sees the tile's
 # insertion delay.
 read_spef $out_dir/6_final_$corner.spef
+# The SDC is read at global level, so the global commands are the ones replaced.
 foreach command {set_driving_cell set_timing_derate} {
-  rename ::sta::$command ::sta::${command}_kept
-  proc ::sta::$command {args} {}
+  rename ::$command ""
+  proc ::$command {args} {}
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
