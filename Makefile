@@ -174,9 +174,12 @@ include flow/core/core.mk
 # GSBF_TILE LAYOUT AFTER PLACEMENT
 include flow/tile/backend.mk
 
+include flow/handoff.mk
+
 # OWN CHECKS
 include checks/design.mk
 include checks/netlist.mk
+include checks/antenna.mk
 
 # SIGN-OFF
 # Both levels from the committed files to GDS, sign-off on each and the project's own checks.

@@ -23,6 +23,7 @@ step() {
 # LAYOUT
 step tile-layout make tile
 step core-layout make core
+step handoff make handoff
 
 # SIGN-OFF
 # The core's levels check reads the tile's run from its default folder.
