@@ -1,0 +1,579 @@
+Gingersnap-BF integration
+=========================
+
+``gsbf_core`` is the beamformer of the tile beamformer chip, a hard macro in IHP SG13G2 that
+takes the 2-bit samples of one 8 x 8 array tile on its south edge, streams 16 beams out of its
+east edge and is loaded over AHB-Lite on its west edge. Its behaviour at the ports is given in
+the Gingersnap-BF interface note.
+
+Every figure below is from core run 11, the last routed core, whose final database was signed
+off at 62d21b9 (``SIGNOFF OPEN``, see Open items). The tile inside it is the one that signed off
+at 5775a32. A new core run replaces these figures, and the pin and clock tables are then read
+again from its database.
+
+We hand over these files from ``make core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``build/gsbf_core/6_final.gds``
+     - layout, with the tiles and SRAMs included
+   * - ``build/gsbf_core/gsbf_core.lef``
+     - abstract with every pin rectangle
+   * - ``build/gsbf_core/gsbf_core_{slow,typ,fast}.lib``
+     - timing views, one corner each, without derates
+   * - ``build/gsbf_core/gsbf_core_{slow,typ,fast}.spef``, ``6_final.v``
+     - parasitics and netlist for flat timing
+   * - ``constraints/gsbf_core_func.sdc``, ``constraints/gsbf_core_shift.sdc``
+     - the constraints that the macro was signed off with
+
+Outline
+-------
+
+The macro is a rectangle of 3,454.08 x 1,878.66 um with its origin at the lower left corner
+(LEF class ``BLOCK``, no symmetry). Its rows start 7.68 um inside the west and east edges and
+7.56 um inside the south and north edges. Inside, the four tiles stand in one row, the weight
+SRAMs in a row along the north edge and the output SRAMs in two columns at the east edge.
+
+.. list-table:: Macros inside, run 11
+   :header-rows: 1
+
+   * - instances
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``u_tile0`` to ``u_tile3``, 700.80 x 1,387.26 um each
+     - 37.92 to 2,930.40, 29.76 apart
+     - 49.14 to 1,436.40
+     - R0
+   * - weight SRAMs 0 to 3
+     - 128.16 to 3,326.08
+     - 1,750.14 to 1,868.92
+     - R0, pins facing south
+   * - output SRAMs, bank 0
+     - 3,028.32 to 3,147.10
+     - 18.90 to 1,604.74
+     - R90
+   * - output SRAMs, bank 1
+     - 3,317.28 to 3,436.06
+     - 18.90 to 1,604.74
+     - MXR90
+
+Signal pins
+-----------
+
+Every signal pin is on the outline. The south edge has Metal2 pins of 0.2 x 0.8 um, and the east
+and west edges Metal3 pins of 0.8 x 0.2 um. The north edge has supply pins only. Positions are the
+pin centres along the edge (x on the south edge, y on the east and west edges), read from run 11's
+``6_final.odb``. The LEF has the rectangle of every bit.
+
+.. list-table:: West edge, Metal3 at x = 0
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - pins
+     - y (um)
+     - pitch (um)
+   * - ``ahb_haddr[15:0]``
+     - in
+     - 16
+     - 646.38 to 671.58
+     - 1.68
+   * - ``ahb_hburst[2:0]``
+     - in
+     - 3
+     - 673.26 to 676.62
+     - 1.68
+   * - ``ahb_hprot[3:0]``
+     - in
+     - 4
+     - 678.30 to 683.34
+     - 1.68
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - 32
+     - 685.02 to 737.10
+     - 1.68
+   * - ``ahb_hready``
+     - in
+     - 1
+     - 738.78
+     -
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - 740.46
+     -
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 742.14
+     -
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - 743.82
+     -
+   * - ``ahb_hsize[2:0]``
+     - in
+     - 3
+     - 745.50 to 748.86
+     - 1.68
+   * - ``ahb_htrans[1:0]``
+     - in
+     - 2
+     - 750.54 to 752.22
+     - 1.68
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - 32
+     - 753.90 to 805.98
+     - 1.68
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - 807.66
+     -
+   * - ``hclk``
+     - in
+     - 1
+     - 809.34
+     -
+   * - ``hresetn``
+     - in
+     - 1
+     - 811.02
+     -
+   * - ``clk``
+     - in
+     - 1
+     - 812.70
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - 814.38
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - 816.06
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - 817.74
+     -
+   * - ``scan_in[5:0]``
+     - in
+     - 6
+     - 819.42 to 827.82
+     - 1.68
+   * - ``scan_out[5:0]``
+     - out
+     - 6
+     - 829.50 to 837.90
+     - 1.68
+
+Buses on the west edge run upward from bit 0. Bus order on the east edge is the same.
+
+.. list-table:: East edge, Metal3 at x = 3,454.08 um
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - pins
+     - y (um)
+     - pitch (um)
+   * - ``bo_data[63:0]``
+     - out
+     - 64
+     - 32.76 to 794.64
+     - 5.46 at least
+   * - ``bo_valid``
+     - out
+     - 1
+     - 811.86
+     -
+   * - ``bo_last``
+     - out
+     - 1
+     - 813.54
+     -
+   * - ``bo_frame[15:0]``
+     - out
+     - 16
+     - 815.22 to 884.94
+     - 1.68 at least
+   * - ``bo_ready``
+     - in
+     - 1
+     - 890.40
+     -
+   * - ``bo_data[127:64]``
+     - out
+     - 64
+     - 895.86 to 1,596.00
+     - 5.46 at least
+
+Each ``bo_data`` bit leaves at the height of the output SRAM pin that feeds it, low half in the
+south, and keeps clear of the heights of the SRAMs' supply pins, so the pitch varies.
+
+.. list-table:: South edge, Metal2 at y = 0
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - pins
+     - x (um)
+     - spacing (um)
+   * - ``smp_data[127:0]``
+     - in
+     - 128
+     - 428.64 to 2,550.24
+     - 10.08 at least
+   * - ``smp_valid``
+     - in
+     - 1
+     - 1,148.64
+     -
+   * - ``smp_first``
+     - in
+     - 1
+     - 1,150.56
+     -
+
+A ``smp_data`` bit carries one element's code bit for two tiles, and stands midway between their
+feed pins. The bits of elements x = 0 to 3 lie between x = 428.64 and 1,089.12 um, midway between
+``u_tile0`` and ``u_tile1``, and those of x = 4 to 7 between 1,889.76 and 2,550.24 um, midway
+between ``u_tile2`` and ``u_tile3``. The bits are therefore not in order along the edge, and the
+chip routes them by the LEF.
+
+Clocks
+------
+
+``clk`` and ``hclk`` enter on the west edge on Metal3, at y = 812.70 um and 809.34 um, in the
+middle of the west pin group. ``clk`` drives a trunk of buffer chains that joins the core's
+region taps, the four tiles' clock pins and the eight SRAMs. ``hclk`` drives only the AHB slave's
+92 flops in the west band. The two clocks are asynchronous.
+
+The timing views carry each clock's insertion as clock-tree-path arcs, read here from
+``gsbf_core_{slow,typ,fast}.lib``, written by ``make views-core`` from run 11's final database.
+The sign-off figures of the same database are given beside them.
+
+.. list-table:: Clock insertion, run 11 (ns, rising edge)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` view, min path
+     - ``clk`` view, max path
+     - ``clk`` mean at registers (sign-off)
+     - ``hclk`` view, min and max path
+     - ``hclk`` mean at registers (sign-off)
+   * - slow, 1.08 V, 125 C
+     - 3.905
+     - 3.347
+     - 4.455
+     - 0.707 and 0.837
+     - 0.758
+   * - typical, 1.20 V, 25 C
+     - 2.591
+     - 2.319
+     - 2.854
+     - 0.496 and 0.613
+     - 0.515
+   * - fast, 1.32 V, -40 C
+     - 1.866
+     - 1.736
+     - 1.982
+     - 0.368 and 0.477
+     - 0.371
+
+Note that the ``clk`` view's minimum is larger than its maximum. OpenSTA's timing model writes
+the earliest sink into the minimum, which is an output SRAM's clock pin, and into the maximum the
+arrival at ``u_tile0``'s clock pin, without the 1.36 to 1.68 ns (slow) that the tile adds inside
+it. We checked both against the final database in an OpenROAD session of our own, one corner at
+a time on the views' parasitics. Neither figure is the insertion of the core's registers, which
+see 3.92 to 5.16 ns at the slow corner (flat clock check on the sign-off netlists, run 11).
+
+The chip's tree must balance the ``clk`` pin as a sink with the mean in the table, because the
+port budgets below count from that mean (4.455 ns at slow, 2.854 ns typical, 1.982 ns fast), and
+the ``hclk`` pin likewise. A tree builder that takes the views' clock-tree-path arcs as the
+macro's insertion aims 0.55 to 1.1 ns early at the slow corner, so the pin's insertion should be
+set by hand. The means come from sign-off's own extraction (maximum RC at slow), and on the
+views' parasitics the slow mean is 0.13 ns smaller (4.33 ns).
+
+The registers on port paths sit within 0.5 ns of the mean. Sign-off read 0.455 ns at slow
+(``bo_data[23]`` at 4.911 ns), 0.287 ns typical and 0.226 ns fast for ``clk``, and 0.066 ns for
+``hclk``. The output register is clocked 0.3 ns after the mean on purpose, to give ``bo_ready``
+room to its clock gate, and that is inside these figures.
+
+Port budgets
+------------
+
+Each budget is the delay outside the macro, counted from the clock edge at the mean arrival of
+the core's own registers (tiles and SRAMs left out) at each corner. The SDC gets it from
+``at_mean_arrival``, which names the register nearest that mean as the reference pin. An input
+must arrive at its pin no later than the budget after that edge, and may change no earlier than
+the edge itself. An output is valid at its pin the period less the budget after that edge.
+Every input was timed with an ``sg13g2_buf_4`` driver and every output with 10 fF of load, and
+the setup uncertainty of 215 ps and 5% derates are the macro's own.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max and min (ns)
+     - output delay, max and min (ns)
+   * - ``smp_valid``, ``smp_first``, ``smp_data``
+     - ``clk``
+     - 3.2 and 0
+     -
+   * - ``bo_ready``
+     - ``clk``
+     - 4.64 and 0
+     -
+   * - ``bo_valid``, ``bo_data``, ``bo_last``, ``bo_frame``
+     - ``clk``
+     -
+     - 4.64 and 0
+   * - ``ahb_*`` inputs
+     - ``hclk``
+     - 8.0 and 0
+     -
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - ``hclk``
+     -
+     - 8.0 and 0
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``clk``
+     - 2.857 and 0
+     - 2.857 and 0
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``hclk``
+     - 8.0 and 0
+     - 8.0 and 0
+
+In shift mode both clocks run at 40 ns and every interface keeps its share of the period: 18 ns
+for the sample inputs (45%), 26 ns for the beam port (65%), and 16 ns for the AHB and scan ports
+(40%).
+
+``rst_n`` and ``hresetn`` are asynchronous. Each is held to one core period (7.142 ns) from its
+pin to its reset synchronizer and has no hold requirement. Every output comes from a register,
+except ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, which pass the response multiplexer,
+and ``scan_out``. At the beam port sign-off left 0.373 ns of output setup slack at slow
+(``bo_data[67]``) and 0.198 ns of output hold slack at fast (``bo_valid``).
+
+Resets
+------
+
+Both clocks must run while either reset is low. ``rst_n`` resets the ``clk`` domain through a
+two-flop synchronizer, and ``hresetn`` the AHB side through a synchronizer that asserts at once.
+The weight memory keeps its contents across ``rst_n`` in functional mode. A power-up sequence is
+to start both clocks, hold both resets low for the longer of the two lengths below, and release
+them in either order.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - at 140 MHz and 50 MHz
+   * - ``rst_n``
+     - 4 ``hclk`` plus 4 ``clk`` periods
+     - 108.6 ns
+   * - ``hresetn``
+     - 4 ``hclk`` periods
+     - 80 ns
+   * - both
+     - the longer of the two
+     - 108.6 ns
+
+After ``rst_n`` rises the first sample beat taken is the one at the third ``clk`` edge. The AHB
+side answers ERROR until it sees the core out of reset, at most 4 ``clk`` plus 3 ``hclk`` cycles
+after the rise, and always in the first ``hclk`` cycle after it. After ``hresetn`` rises the
+first AHB transfer taken is the one whose address phase is sampled at the fourth ``hclk`` edge.
+Each reset may be asserted alone. The interface note, Clocks and resets, gives what each side
+does while the other is in reset.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the only supplies, and every SRAM array and periphery pin is on ``VDD``.
+The grid is level TopMetal2 straps 4.8 um wide and upright TopMetal1 straps 3.2 um wide over the
+whole macro, and each strap that reaches the outline ends in a pin 10 um long.
+
+.. list-table:: Supply pins, run 11
+   :header-rows: 1
+
+   * - net
+     - edges
+     - layer
+     - pins an edge
+     - centres (um)
+   * - ``VSS``
+     - west and east
+     - TopMetal2
+     - 37
+     - y = 20.16 to 1,834.56, every 50.4
+   * - ``VDD``
+     - west and east
+     - TopMetal2
+     - 37
+     - y = 45.36 to 1,859.76, every 50.4
+   * - ``VSS``
+     - north, south
+     - TopMetal1
+     - 46, 42
+     - x = 26.58 to 3,428.58, every 75.6
+   * - ``VDD``
+     - north, south
+     - TopMetal1
+     - 45, 42
+     - x = 64.38 to 3,390.78, every 75.6
+
+The south edge lacks the TopMetal1 straps over the output SRAM columns (three of ``VDD`` and four
+of ``VSS``), whose own straps stop at the SRAMs.
+
+The chip's grid must join every TopMetal2 strap end on both the west and the east edge. Sign-off
+measured the static drop with ideal supplies on exactly those pin shapes, so the figures below
+hold only with all of them fed. The TopMetal1 ends on the north and south edges may be joined as
+well, but sign-off did not count them. The abstract blocks TopMetal1 and TopMetal2 over the whole
+outline, so the chip cannot drop vias onto the straps from above and joins them at the edges,
+for example by continuing its own TopMetal2 straps at the same heights.
+
+The static drop limit of 3% a rail is shared out between our two levels, because their drops
+add: 1.0% inside the tile and 2.0% in the core's own grid. The chip's drop up to the pins is not
+part of this share.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - tile
+     - 1.0%
+     - 0.127%
+     - 0.232%
+     - tile sign-off, 5775a32
+   * - core's own grid
+     - 2.0%
+     - 1.157%
+     - 1.255%
+     - core run 11, sign-off at 62d21b9
+
+The worst drop is 15.1 mV on ``VSS`` at ``u_tile2``, with 240.4 mW drawn at the typical corner on
+the bench's workload (run 11 sign-off). The two levels use 1.49% together at worst.
+
+Layers and the macro's edge
+---------------------------
+
+Signals use Metal1 to Metal5 and the grid TopMetal1 and TopMetal2 (sign-off found no net above
+Metal5). The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so
+the macro leaves no layer free above it, and the chip routes around it.
+
+The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run
+side by side for more than 50 um, in straps and rings too. Inside the macro every TopMetal2 line
+is 4.8 um wide, so the rule does not arise there (``make check-tm2`` on run 11's GDS). At the edge:
+
+- The outermost level straps lie 17.76 um inside the south edge (``VSS``) and 16.50 um inside the
+  north edge (``VDD``), so a chip line of any width outside the outline clears them.
+- On the west and east edges the straps cross the outline, so a chip line along those edges runs
+  beside each strap end for only 4.8 um, and it may join them.
+- A strap end continued outward with a line wider than 5 um must keep 5 um from its neighbours
+  over any run beyond 50 um. Neighbouring ``VDD`` and ``VSS`` ends are 20.4 um apart.
+
+The chip's own TopMetal2 is the chip's to check, for example with
+``make check-tm2 GDS=chip.gds TOP=chip``.
+
+Keep-outs and halos
+-------------------
+
+The abstract has no halo. The macro's own cells stay 7.68 um inside the west and east edges and
+7.56 um inside the south and north edges, and its keep-outs are all inside the outline:
+
+- a hard placement blockage of 10 um around each of the eight SRAMs,
+- soft blockages in the three 29.76 um channels between the tiles, which hold only repeaters.
+
+The chip needs no keep-out for the macro beyond the room that its router needs to reach the
+pins. The densest group is the west edge, 115 pins on Metal3 at a pitch of 1.68 um between
+y = 646 and 838 um.
+
+The abstract has no antenna areas on its pins, so the chip's router cannot see the gates behind
+the macro's inputs. We put a diode (``sg13g2_antennanp``) beside each input of the tiles in the
+core for the same reason, and the chip should do the same beside the macro's inputs, or run the
+stricter antenna deck on its GDS (``make check-antenna-strict GDS=... TOP=...``).
+
+Test
+----
+
+Scan replaces every flop, and the chains run one clock domain each. ``scan_en`` and
+``test_mode`` must be 0 in functional mode, and the functional constraints hold them at 0.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - content
+   * - 0 to 3
+     - ``clk``
+     - 3,201 each
+     - tile t's two chains in series, ``scan_in[t]`` to ``scan_out[t]``
+   * - 4
+     - ``clk``
+     - 4,691
+     - every ``clk`` flop of the core's own logic
+   * - 5
+     - ``hclk``
+     - 92
+     - the AHB slave
+
+The 17,587 flops were flushed through all six chains on run 11's final database
+(``make check-scan-core``). Chain 4 is the longest, so a load takes 4,691 shift cycles.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz, and ``rst_n`` and
+``hresetn`` are held high. ``test_mode`` bypasses both reset synchronizers, so each reset then
+acts straight from its pin, and the weight memory is not kept across an ``rst_n`` asserted in
+test mode. A reset pin must not change close to a clock edge in test mode, and ``test_mode`` may
+change only while both resets are steady.
+
+The eight SRAMs' BIST ports are tied off inside their wrapper (enables, clock, address, data and
+mask at 0) and ``A_DLY`` is tied to 1. The chip therefore has no memory test access. The weight
+SRAMs can be written and read over AHB (0x0000 to 0x1FFF), and the output SRAMs are seen only
+through the beam stream. Scan does not cover the SRAM arrays.
+
+Open items
+----------
+
+The macro is not signed off. Run 11's sign-off ended ``SIGNOFF OPEN``, and these items stand in
+``signoff/pending``:
+
+- Setup at the slow corner misses by 0.630 ns on 90 endpoints, the partial sums of beam 1 from
+  the top of ``u_tile0`` to the four-way sum in the east column, and recovery by 0.132 ns on 17
+  endpoints (core reset to the pointing words). Both are inside the macro, so the views' port
+  arcs do not show them. The macro meets 140 MHz at the typical and fast corners only.
+- One clock pin has 173 ps of slew at the typical corner against 150 ps
+  (``u_ahb_reset.stages[1]_reg``).
+- Two pins on one long net with a tile diode have 2.57 ns of slew against 2.507 ns.
+- The die is 6,489,040 um2 against a goal of at most 6,040,000 um2, the core's utilization is
+  36.0% of its free area against 52%, and the aspect is 1.84 against 1.6. The outline above
+  carries all three.
+- Global routing overflowed in 5 GCells on Metal4, none near an SRAM, and the detailed route
+  ended with no violation.
+
+Flat timing across both levels (``make check-flat-timing`` on run 11's sign-off netlists) also
+shows a hold miss of 0.018 ns at the fast corner, from ``u_tile1`` into a partial-sum register,
+which the macro's own sign-off does not see. The chip's flat timing will show it too.
+
+The stricter antenna deck passes on both GDS with no ratio above 220. The tile has none above
+200, and run 11's core has 11 nets between 200 and 209.7, all at SRAM inputs or flop inputs that
+the router read just under 200 (``runs/antenna_strict.rst``).
