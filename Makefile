@@ -46,7 +46,9 @@ CORE_UNITS := gsbf_ahb_slave gsbf_regs gsbf_weight_mem gsbf_pointing gsbf_sample
 # 436,432), so the core holds that much at the target utilization.
 TILE_UTILIZATION := 54
 TILE_PLACED_GROWTH := 1.163
-TILE_ASPECT_RATIO := 2.0
+# 2.3 rather than the first 2.0 takes 184 um off the core's row of tiles, which brings the
+# core's outline near 1.6:1 while a row of four weight SRAMs still fits above it.
+TILE_ASPECT_RATIO := 2.30
 TILE_CORE_MARGIN := 7.5
 
 # POWER GRID
@@ -56,8 +58,10 @@ TILE_STRAP_PITCH := 75.6
 # PLACEMENT
 # The target must stay well above each band's utilization with the placer's pin-density
 # allowance, since unit bands at 0.61 under a target of 0.62 diverged (GPL-0305). The history
-# band is held lower by a partial blockage that leaves 0.52 / 0.70 of its sites open.
-TILE_PLACE_DENSITY := 0.70
+# band is held lower by a partial blockage that leaves 0.52 / 0.66 of its sites open. At the
+# taller outline a target of 0.70 diverged late in the routability passes (GPL-0305) at
+# aspects 2.30, 2.33 and 2.36, though not at 2.24, and 0.66 converged at 2.30.
+TILE_PLACE_DENSITY := 0.66
 TILE_HISTORY_SPREAD := 1.35
 TILE_HISTORY_DENSITY := 0.52
 TILE_SETUP_MARGIN := 0.15

@@ -34,6 +34,7 @@ CORE_COMBINE_BAND_MIN := 40
 # Strip of the north band above the tiles, held to a low cell density
 CORE_NORTH_STRIP := 100
 CORE_NORTH_STRIP_DENSITY := 30
+CORE_WEIGHT_ARRANGEMENT := row
 CORE_MARGIN := 7.5
 
 # POWER GRID
@@ -48,6 +49,15 @@ CORE_SUPPLY_PIN_LENGTH := 10.0
 
 # PLACEMENT
 CORE_PLACE_DENSITY := 0.60
+# Data slew that repair works to from placement on, about a tenth of the clock period, and
+# the fewest reset pins on a net that gets its own buffer tree
+CORE_MAX_SLEW := 0.75
+CORE_RESET_TREE_LOADS := 200
+CORE_PARTIAL_SUM_REPEATER := sg13g2_buf_4
+# Broadcast registers held above their tiles in global placement, in four rows just above the
+# sparse strip (0 rows leaves them free)
+CORE_BROADCAST_ROWS := 4
+CORE_BROADCAST_LIFT := 100
 
 # ROUTING
 CORE_ROUTING_LAYERS := Metal2-Metal5
@@ -60,7 +70,7 @@ CORE_ENV = env DESIGN=gsbf_core OUT_DIR=$(CORE_DIR) FLOW_DIR=flow THREADS=$(THRE
   MACRO_LEFS="$(SRAM_LEF) $(CORE_TILE_LEF)" LIB_SLOW=$(LIB_SLOW) LIB_TYP=$(LIB_TYP) \
   LIB_FAST=$(LIB_FAST) MACRO_LIBS_SLOW="$(CORE_SRAM_LIB_SLOW) $(CORE_TILE_LIB)" \
   MACRO_LIBS_TYP= MACRO_LIBS_FAST= SDC=$(CORE_SDC) ROUTING_LAYERS=$(CORE_ROUTING_LAYERS) \
-  MACRO_HALO=$(CORE_MACRO_HALO)
+  MACRO_HALO=$(CORE_MACRO_HALO) MAX_SLEW=$(CORE_MAX_SLEW)
 CORE_INPUTS = flow/common.tcl flow/core/routing.tcl $(CORE_SDC) $(KIT_FILES) $(SRAM_LEF) \
   $(CORE_SRAM_LIB_SLOW) $(CORE_TILE_LEF) $(CORE_TILE_LIB)
 
@@ -101,6 +111,7 @@ floorplan-core: synth-core tile-view-core sram-view-core
 	  SOUTH_BAND_MIN=$(CORE_SOUTH_BAND_MIN) NORTH_BAND_MIN=$(CORE_NORTH_BAND_MIN) \
 	  COMBINE_BAND_MIN=$(CORE_COMBINE_BAND_MIN) CORE_MARGIN=$(CORE_MARGIN) \
 	  NORTH_STRIP=$(CORE_NORTH_STRIP) NORTH_STRIP_DENSITY=$(CORE_NORTH_STRIP_DENSITY) \
+	  WEIGHT_ARRANGEMENT=$(CORE_WEIGHT_ARRANGEMENT) \
 	  $(OPENROAD) flow/core/floorplan.tcl
 
 scan-core: floorplan-core
@@ -119,13 +130,15 @@ pdn-core: scan-core
 
 global-place-core: pdn-core
 	$(STAGE) global_place $(CORE_DIR) "$(CORE_DIR)/3_1_global_place.odb" \
-	  "flow/core/global_place.tcl flow/core/stitch.tcl $(CORE_INPUTS) $(CORE_DIR)/2_3_pdn.odb" \
-	  $(CORE_ENV) PLACE_DENSITY=$(CORE_PLACE_DENSITY) $(OPENROAD) flow/core/global_place.tcl
+	  "flow/core/global_place.tcl flow/core/anchors.tcl flow/core/stitch.tcl $(CORE_INPUTS) $(CORE_DIR)/2_3_pdn.odb" \
+	  $(CORE_ENV) PLACE_DENSITY=$(CORE_PLACE_DENSITY) BROADCAST_ROWS=$(CORE_BROADCAST_ROWS) \
+	  BROADCAST_LIFT=$(CORE_BROADCAST_LIFT) $(OPENROAD) flow/core/global_place.tcl
 
 repair-core: global-place-core
 	$(STAGE) repair $(CORE_DIR) "$(CORE_DIR)/3_2_repair.odb" \
-	  "flow/core/repair.tcl $(CORE_INPUTS) $(CORE_DIR)/3_1_global_place.odb" \
-	  $(CORE_ENV) $(OPENROAD) flow/core/repair.tcl
+	  "flow/core/repair.tcl flow/core/reset_tree.tcl flow/core/anchors.tcl $(CORE_INPUTS) $(CORE_DIR)/3_1_global_place.odb" \
+	  $(CORE_ENV) RESET_TREE_LOADS=$(CORE_RESET_TREE_LOADS) \
+	  PARTIAL_SUM_REPEATER=$(CORE_PARTIAL_SUM_REPEATER) $(OPENROAD) flow/core/repair.tcl
 
 place-core: repair-core
 	$(STAGE) detail_place $(CORE_DIR) "$(CORE_DIR)/3_place.odb $(CORE_DIR)/3_place.def" \
@@ -152,6 +165,8 @@ CORE_SRAM_LIB_FAST := $(CORE_DIR)/views/$(SRAM)_fast_1p32V_m55C.lib
 CORE_CTS_CLUSTER_SIZE := 8
 CORE_CTS_CLUSTER_DIAMETER := 60
 CORE_CTS_BUF_DISTANCE := 200
+# Farthest AHB clock sink from its leaf buffer (run 11: 173 ps of slew, typical, at 320 um)
+CORE_CTS_LEAF_REACH := 150
 CORE_HOLD_MARGIN := 0.05
 # The trunk from the port to the region taps: buffers at most 250 um apart, an estimate of
 # 0.7 ps/um for placing the hub, and pads (about 60 ps a buffer) added to each chain until the
@@ -193,6 +208,7 @@ cts-core: place-core sram-view-fast-core
 	  "flow/core/cts.tcl flow/core/clock_trunk.tcl $(CORE_BACK_INPUTS) $(CORE_DIR)/3_place.odb" \
 	  $(CORE_BACK_ENV) CTS_CLUSTER_SIZE=$(CORE_CTS_CLUSTER_SIZE) \
 	  CTS_CLUSTER_DIAMETER=$(CORE_CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CORE_CTS_BUF_DISTANCE) \
+	  CTS_LEAF_REACH=$(CORE_CTS_LEAF_REACH) \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) SRAM_GATE_TAPS="$(CORE_SRAM_GATE_TAPS)" \
 	  CTS_TRUNK_BUFFER=$(CORE_CTS_TRUNK_BUFFER) CTS_STAGE_LENGTH=$(CORE_CTS_STAGE_LENGTH) \
 	  CTS_WIRE_DELAY=$(CORE_CTS_WIRE_DELAY) CTS_PAD_DELAY=$(CORE_CTS_PAD_DELAY) CTS_TRUNK_TOLERANCE=$(CORE_CTS_TRUNK_TOLERANCE) \

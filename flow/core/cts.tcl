@@ -102,6 +102,66 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
 report_cts -out_file $reports/cts_tree.txt
 
+# FAR SINKS OF THE AHB CLOCK
+# The builder's clusters of the AHB clock took in outliers: run 11 clocked the AHB reset
+# synchronizer from a leaf 320 um away, at 173 ps of slew against the 150 ps limit (typical).
+# A sink farther than CTS_LEAF_REACH from its leaf buffer gets a buffer halfway along. This
+# clock is not balanced against clk, so the extra stage costs nothing.
+proc split_far_sinks {port reach master_name} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set split 0
+  for {set depth 0} {[llength $nets] && $depth < 16} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set driver ""
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+          continue
+        }
+        if {$driver eq ""} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        lassign [$inst getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach * $units} {
+          lappend far [list $iterm $x $y $dx $dy]
+        }
+      }
+      foreach sink $far {
+        lassign $sink iterm x y dx dy
+        set name [string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]
+        set buffer [odb::dbInst_create $block $master clkbuf_far_$name]
+        set far_net [odb::dbNet_create $block clknet_far_$name]
+        $far_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $far_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $far_net
+        $buffer setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr split
+      }
+    }
+    set nets $next
+  }
+  utl::info FLW 94 "$port: $split sinks beyond $reach um of their leaf get a buffer of their own"
+}
+split_far_sinks hclk $::env(CTS_LEAF_REACH) sg13g2_buf_8
+
 # TRUNK
 # With the trees built, each tap's latency to its registers is measured (a tile's includes the
 # tile view's clock-tree path), and the trunk's chains are sized so that the taps' mean arrivals

@@ -72,6 +72,7 @@ proc repair_loads {} {
   set weak {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
     sg13g2_dlygate4sd3_1}
   set_dont_use $weak
+  set_max_transition $::env(MAX_SLEW) [current_design]
   unset_case_analysis [get_ports scan_en]
   for {set pass 0} {$pass < $::env(ECO_REPAIR_PASSES)} {incr pass} {
     set cells [cell_states]

@@ -124,6 +124,16 @@ set output_width [expr {4 * $halo + 2 * $sram_short + $output_channel}]
 set logic_width [expr {$west_band + $tile_row + $combine_band}]
 set core_width [across [expr {$logic_width + $output_width}]]
 set row_of_four [expr {$core_width >= 4 * $sram_long + 8 * $halo}]
+switch $::env(WEIGHT_ARRANGEMENT) {
+  row {
+    if {!$row_of_four} {
+      utl::error FLW 27 "a row of four weight SRAMs needs [expr {4 * $sram_long + 8 * $halo}] um, the core is $core_width um wide"
+    }
+  }
+  block {set row_of_four 0}
+  auto {}
+  default {utl::error FLW 28 "weight SRAM arrangement $::env(WEIGHT_ARRANGEMENT) is not row, block or auto"}
+}
 
 # The weight SRAMs and their halos, placed at y = 0 of the block. The north band sits under
 # them, and the free area beside them counts against the north cells.

@@ -74,7 +74,7 @@ puts [join [timing_summary "after global route, before repair"] \n]
 if {$::env(GROUTE_REPAIR)} {
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  set_max_transition 0.75 [current_design]
+  set_max_transition $::env(MAX_SLEW) [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -max_passes 10000
