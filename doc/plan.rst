@@ -429,3 +429,47 @@ skew from the core's sign-off run at 62d21b9 (``runs/core_route.rst``). Run 10's
 spread the core's registers over 2.03 ns and missed the skew limit (1.093 ns). The core's
 remaining misses are a few long paths and one reset net, which the flow's ECO can reach, so the
 freeze stands.
+
+Outline attempts
+----------------
+
+The attempts at a lower north band (185 to 249 um) all kept one arrangement, so they count as
+one. The band's overflow has one main cause, the broadcast: each of its 448 bits runs from its
+register to all four tiles, so every cut through the band is crossed by all of them (about
+160 um of the band's horizontal tracks at the router's derating), and the registers gather in
+the middle of the band between the beams that they select from (``runs/core_utilization.rst``).
+The two further attempts change the arrangement instead. Their figures follow the floorplan
+script's own arithmetic (``reports/floorplan.txt`` of each), with the free area counted as the
+floorplan check counts it, that is with the sparse strip included, and the run 11 placed own cells
+of 546,875 um2.
+
+The width of the core is the west band, the row of four tiles with its three 29.76 um channels,
+the combine band and the output columns (two SRAMs of 118.78 um, four 10 um halos and a 150 um
+channel, 427.6 um). A row of four weight SRAMs needs 4 x 784.48 + 8 x 10 = 3,218 um of it. The
+height is the south band, the tile, the north band and the weight SRAMs (128.8 um in a row, or
+2 x 118.78 + 3 x 10 + 150 = 417.6 um in a 2 x 2 block), and never less than the output columns
+(1,609 um) with the weight row above them. At 1.6:1 the 6.04 mm2 die of the area goal would be
+3,109 x 1,943 um. The tile row and the output columns alone need 3,438.72 um with today's tile
+and 3,248.64 um with a tile 2.3 times as tall as it is wide, and a core that wide is 6.6 mm2 at
+1.6:1, so the two targets cannot both be met while the tiles stand in one row with the output
+columns beside them. A tile narrower than about 646 um would also leave the core too narrow for
+a row of four weight SRAMs, and a 2 x 2 block leaves about 0.7 mm2 of free area beside it.
+
+- Tall tile. The tile's aspect goes from 2.0 to 2.3 (die 654.72 x 1,485.54 um, 972,600 um2,
+  within its 975,000 um2 goal), which takes 184 um off the tile row and brings the core to
+  3,248.64 um, still wide enough for a row of four. With run 11's 306 um band the outline is
+  about 3,264 x 1,977 um (aspect 1.65, 6.45 mm2) and the free area 1.48 mm2 (37%).
+- Tall tile, broadcast registers spread, band from the script. The broadcast registers are held
+  in global placement above one of their four tiles each (bit b over u_tile(b mod 4), in four
+  rows above the sparse strip), which costs no wire, since every bit spans the row anyway, and
+  spreads their nets and repeaters over the whole band. The band is then sized by the script
+  (256.78 um, the north cells at the target with the beside-SRAM area): die 3,264 x 1,927.8 um
+  (aspect 1.69, 6.29 mm2), free area 1.32 mm2, 41.3% with run 11's placed cells.
+- Tall tile, weight SRAMs in a 2 x 2 block over the middle of the row, both rows facing the
+  150 um channel between them that holds the read and staging registers, so that their pin rows
+  leave the broadcast's band, with the broadcast registers spread as above and the band at its
+  broadcast floor (183.46 um): die 3,264 x 2,143.26 um (aspect 1.52, 6.99 mm2), free area
+  2.01 mm2, 27.2%.
+
+The partial-sum capture registers are held in the combine band and the core reset gets its own
+buffer tree in all three (see Budgets).

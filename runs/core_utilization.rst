@@ -57,3 +57,31 @@ way as the band shrinks (1.97 at 185 um), since the width is fixed, so the two t
 both be approached by the band. Narrower and taller tiles would shorten the row, but the die
 area, and with it the free area, stays about the same, since the tiles' area is fixed by their
 own 54% target, and the weight SRAMs would then need a 2 x 2 block with a taller band.
+
+Cause of the north band's overflow
+----------------------------------
+
+The three attempts above vary one setting of one arrangement, the band's height, and count as
+one attempt. The congestion they met has one main cause, the 448-bit broadcast, which we read
+from the 249 um attempt's global route (``gsbf_core_u3``, 1,490 overflowing GCells) and from run
+11's (306 um, 5 GCells) with a script over the global router's guides:
+
+- Every ``bc_data`` bit runs from its register in the band to the north pins of all four tiles,
+  so every vertical cut through the band between ``u_tile0``'s pins and ``u_tile3``'s is crossed
+  by all 448 bits. Counting only the last segments (the nets on the tiles' pins), 503 to 518
+  horizontal guides on Metal3 and Metal5 cross each cut over ``u_tile1`` and ``u_tile2`` in the
+  249 um band, against about 100 for the pointing and weight memory logic and 50 for the weight
+  SRAMs' pins. At the router's derating the band carries about 3.2 horizontal tracks a micron, so
+  the broadcast alone takes about 160 um of it.
+- The overflow lies over ``u_tile1`` and ``u_tile2`` (x 800 to 2,400 um) through the whole band
+  height, horizontal and vertical alike. Of the 4,332 nets through overflowing GCells, traced
+  back through repair's buffers to the cell that drives them, 1,457 carry the broadcast
+  registers' outputs, 534 the weight SRAMs' read data, 513 other pointing logic, 345 the staging
+  registers, active words and accumulators, and 163 the AHB write data to the SRAMs.
+- The broadcast register of beam unit u selects between beams u and u + 8, whose words and
+  accumulators stand under weight SRAMs k and k + 2, so the registers gather between them in the
+  middle of the band, with their repeaters and their inputs from both halves. The sparse strip
+  above the tiles leaves this logic less room, and a lower band packs it denser in the middle.
+
+The weight SRAMs' pin rows add little horizontal demand (their nets are short and vertical), so
+moving them out of the band relieves its pin access but not the broadcast's tracks.
