@@ -54,9 +54,11 @@ CORE_PLACE_DENSITY := 0.60
 CORE_MAX_SLEW := 0.75
 CORE_RESET_TREE_LOADS := 200
 CORE_PARTIAL_SUM_REPEATER := sg13g2_buf_4
-# Broadcast registers held above their tiles in global placement, in four rows just above the
-# sparse strip (0 rows leaves them free)
-CORE_BROADCAST_ROWS := 4
+# Broadcast registers held above their tiles in global placement, in this many rows just above
+# the sparse strip. Held, they drew the active and staging words along the row and away from
+# their SRAMs (236 SRAM reads failing at the tree stage), which a 306 um band does not need, so
+# they are left free.
+CORE_BROADCAST_ROWS := 0
 CORE_BROADCAST_LIFT := 100
 
 # ROUTING

@@ -4,7 +4,9 @@
 # net with more than a few hundred loads gets a buffer tree here instead: its loads are split in
 # two along the longer side of their bounding box until each group has at most eight, a buffer
 # stands at the load nearest each group's centre, and the buffers are grouped the same way up to
-# the driver. Each level has a buffer of its own, the leaves the smallest.
+# the driver. Each level has a buffer of its own, the leaves the smallest. The tiles' reset
+# pins stay on the driver's net, since a group that joined a tile pin to far registers sent the
+# reset to u_tile3 by way of the east columns (-0.39 ns at the tree stage).
 namespace eval reset_tree {}
 
 proc reset_tree::split {points limit} {
@@ -26,8 +28,7 @@ proc reset_tree::build {net masters limit} {
   set name [$net getName]
   set points {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
