@@ -207,3 +207,73 @@ Second reading
      - The count, the history and the phases advance with every slot regardless of ``enable``. A
        frame starts only at a multiple of 256 with ``enable`` set, and a started frame completes.
      - ``enable``
+
+Floorplan review of the tall tile
+---------------------------------
+
+The tall-tile arrangement of the plan's outline attempts (tile at aspect 2.30, row of four weight
+SRAMs, capture registers held in the combine band, partial-sum repeaters in the tile channels)
+was reviewed against the requirements and the plan before its closure run, on the attempts'
+databases at the tree stage (``build/a4``, ``build/a5``, ``build/a6``). Fault rows were found and
+shown there, and the fix column gives what the closure run (run 13) took from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FP-1
+     - With the broadcast registers held above their tiles, the active and staging words follow
+       them along the row, away from their SRAMs: 236 SRAM-to-staging endpoints fail at the tree
+       stage (-0.544 ns) in the 300 um band and 422 in the 257 um band, against 4 in run 11.
+     - serious
+     - The broadcast registers are left free at the 306 um band (``CORE_BROADCAST_ROWS`` 0).
+       A lower band that needs them held would need the staging and AHB read registers held
+       beside their SRAMs too.
+     - core setup at the tree stage and after the ECO (``runs/core_route.rst``, run 13)
+   * - FP-2
+     - The core reset tree grouped ``u_tile3``'s reset pin with registers in the east columns, and
+       the reset reached the tile by way of the north band (-0.385 ns at the tree stage in the
+       257 um band, +0.086 ns in the 300 um band).
+     - serious
+     - The tiles' reset pins stay on the synchronizer's net, outside the tree.
+     - core setup (reset to tile pins) after the ECO
+   * - FP-3
+     - The slot issue from the south band to the broadcast registers and accumulators crosses the
+       taller tile: 360 failing endpoints (-0.610 ns) at the tree stage in the 257 um band with
+       the registers held, 63 (-0.160 ns) in the 300 um band, 126 (-0.215 ns) in run 11.
+     - minor
+     - None at the 306 um band. A lower band would take a spare pipeline cycle on both the
+       broadcast and the feed, as the plan's pipeline rules allow.
+     - core setup after the ECO
+   * - FP-4
+     - The die-area goal (6,040,000 um2) needs a north band of about 180 um at 3,264 um of width,
+       below every band that has routed. The tall tile's outlines are 6.45 mm2 (306 um band) and
+       6.29 mm2 (257 um band).
+     - serious
+     - None found. The goal stays pending (``gsbf_core:goals:die_area_um2``).
+     - sign-off goals
+   * - FP-5
+     - The floorplan report's free area leaves out the sparse strip, which the project's
+       definition counts (1.05 against 1.32 mm2 in the 257 um attempt), and the band of that
+       attempt came from its command line (250 um), not from the script's cell sizing (145 um).
+     - minor
+     - The plan quotes the free area by the definition, as the floorplan check measures it, and
+       names each attempt's settings.
+     - ``make check-floorplan``
+   * - FP-6
+     - ``bo_data[74:64]`` stand 8.7 to 64.9 um above their ``A_DOUT`` rows, and the 20 status
+       pins do not fit in the 17 um between the low and high SRAMs.
+     - minor
+     - None. The pins keep off the supply pins' heights, which pushes them up.
+     - output port timing (sign-off)
+
+The review also found the ports on their planned edges, the sample pins midway between the feed
+pins they reach, channels of 29.76 um between tiles and 150.24 um between the output columns,
+every capture register in the combine band, every partial-sum repeater in a channel within
+7.4 um of its pin's height, no cell in an SRAM halo, and the weight SRAMs' straps on their
+VDD! and VDDARRAY! bands.

@@ -455,21 +455,30 @@ and 3,248.64 um with a tile 2.3 times as tall as it is wide, and a core that wid
 columns beside them. A tile narrower than about 646 um would also leave the core too narrow for
 a row of four weight SRAMs, and a 2 x 2 block leaves about 0.7 mm2 of free area beside it.
 
-- Tall tile. The tile's aspect goes from 2.0 to 2.3 (die 654.72 x 1,485.54 um, 972,600 um2,
+- Tall tile. The tile's aspect goes from 2.0 to 2.3 (die 654.72 x 1,485.54 um, 972,612 um2,
   within its 975,000 um2 goal), which takes 184 um off the tile row and brings the core to
-  3,248.64 um, still wide enough for a row of four. With run 11's 306 um band the outline is
-  about 3,264 x 1,977 um (aspect 1.65, 6.45 mm2) and the free area 1.48 mm2 (37%).
-- Tall tile, broadcast registers spread, band from the script. The broadcast registers are held
-  in global placement above one of their four tiles each (bit b over u_tile(b mod 4), in four
-  rows above the sparse strip), which costs no wire, since every bit spans the row anyway, and
-  spreads their nets and repeaters over the whole band. The band is then sized by the script
-  (256.78 um, the north cells at the target with the beside-SRAM area): die 3,264 x 1,927.8 um
-  (aspect 1.69, 6.29 mm2), free area 1.32 mm2, 41.3% with run 11's placed cells.
+  3,248.64 um, still wide enough for a row of four (30.7 um to spare). With run 11's 306 um band
+  the die is 3,264 x 1,976.94 um (aspect 1.65, 6.45 mm2) and the free area 1.48 mm2, 36.9% with
+  the attempt's own placed cells (``build/a4``, which also held the broadcast registers as
+  below).
+- Tall tile, broadcast registers spread, lower band. The broadcast registers are held in global
+  placement above one of their four tiles each (bit b over u_tile(b mod 4), in four rows above
+  the sparse strip), which costs no wire, since every bit spans the row anyway, and spreads their
+  nets and repeaters over the whole band. The band is set to 250 um on the command line (256.78 um
+  after rounding to rows), between the 249 um that overflowed and the 306 um that routed; the
+  script's own sizing from the north cells would give 145 um. Die 3,264 x 1,927.8 um (aspect
+  1.69, 6.29 mm2), free area 1.32 mm2, 42.1% placed (``build/a5``).
 - Tall tile, weight SRAMs in a 2 x 2 block over the middle of the row, both rows facing the
   150 um channel between them that holds the read and staging registers, so that their pin rows
   leave the broadcast's band, with the broadcast registers spread as above and the band at its
   broadcast floor (183.46 um): die 3,264 x 2,143.26 um (aspect 1.52, 6.99 mm2), free area
-  2.01 mm2, 27.2%.
+  2.01 mm2, 27.7% placed (``build/a6``).
 
-The partial-sum capture registers are held in the combine band and the core reset gets its own
-buffer tree in all three (see Budgets).
+The free areas above follow the project's definition, as ``make check-floorplan`` measures it,
+with the sparse strip counted; the script's own report leaves the strip out. The partial-sum
+capture registers are held in the combine band and the core reset gets its own buffer tree in
+all three, and the first two have a repeater in each tile channel that a partial sum crosses.
+Their global routes are compared in ``runs/core_utilization.rst``, and the tall tile was reviewed
+before its closure run (Gingersnap-BF design review, Floorplan review of the tall tile). Run 13
+takes the tall tile with the 306 um band and leaves the broadcast registers free, since holding
+them drew the weight words away from their SRAMs.
