@@ -85,3 +85,56 @@ from the 249 um attempt's global route (``gsbf_core_u3``, 1,490 overflowing GCel
 
 The weight SRAMs' pin rows add little horizontal demand (their nets are short and vertical), so
 moving them out of the band relieves its pin access but not the broadcast's tracks.
+
+Attempts that change the arrangement
+------------------------------------
+
+Three runs from the plan's outline attempts (Gingersnap-BF plan, Outline attempts) went through
+the tree and global route side by side, each in a folder of its own at three threads, with the
+tall tile (aspect 2.30, 654.72 x 1,485.54 um) from ``build/t_tall_a``. Placed utilization and
+aspect are from ``make check-floorplan`` on each placed database, the rest from each run's
+``reports/groute.txt`` and global-route log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - die, aspect
+     - placed utilization
+     - global route overflow
+     - slow setup after global route
+   * - run 11 (kept until now)
+     - 3,454 x 1,879 um, 1.84
+     - 36.0%
+     - 5 GCells (Metal4), none at the weight SRAMs
+     - -6.315 ns
+   * - ``a4``: tall tile, 306 um band, broadcast registers held
+     - 3,264 x 1,977 um, 1.65
+     - 36.9%
+     - 10 GCells (Metal4), 2 at the weight SRAMs' edge (capacity 0, usage 1)
+     - -0.985 ns
+   * - ``a5``: tall tile, 257 um band, broadcast registers held
+     - 3,264 x 1,928 um, 1.69
+     - 42.1%
+     - 7,208 GCells, 1,778 at the weight SRAMs (worst 140% on Metal4)
+     - -6.126 ns
+   * - ``a6``: tall tile, weight SRAMs in a 2 x 2 block, 183 um band
+     - 3,264 x 2,143 um, 1.52
+     - 27.7%
+     - 8,832 GCells, 2,294 at the weight SRAMs (worst 147% on Metal4)
+     - -9.568 ns
+
+``a5`` shows that spreading the broadcast registers does not free the band: below about 300 um
+the band still overflows, now over the weight SRAMs' pin rows, where the staging and AHB paths
+that the held registers pulled along the row cross the broadcast. ``a6`` moves the pin rows out of
+the band, but the block's channel and the band under it overflow instead, and its outline leaves
+0.7 mm2 of free area beside the block; its scan chain 4 also failed to close in the floorplan
+check (``scan_in[4]`` stops at one net), which was not followed up. Neither improves on a lower
+band, which is why both targets stay open.
+
+``a4`` is adopted. It meets the aspect (1.65 within 1.6 +-0.1), keeps the band that routes, and
+its placed utilization (36.9%) is a little above run 11's. The review of the tall tile (Gingersnap-BF
+design review, Floorplan review of the tall tile) found that holding the broadcast registers drew
+the weight words away from their SRAMs, so the closure run (run 13) leaves them free. The three
+arrangements of this section and the band heights of the earlier one make three attempts at 52%,
+and ``core_utilization`` stays pending at the best routable figure.
