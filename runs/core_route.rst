@@ -537,16 +537,64 @@ slew target alone does not close them, and the flow keeps the kit's limit. Those
 at the top of ``u_tile0``, 2.7 mm from the four-way sum in the east column, and the path needs
 its wire buffered as a whole or the registers placed near the sum.
 
-Next
-----
+Run 13: tall tile and structural fixes
+--------------------------------------
 
-- The partial sums of beam 1 (setup -0.630 ns): buffer the 2.7 mm path from the top of
-  ``u_tile0`` to the east column as a whole, or hold its registers near the four-way sum in
-  placement. A tighter slew target in the ECO alone did not help (probe above).
-- A trunk balance on the routed core's extraction: after routing, ``u_tile0`` and ``u_tile3``,
-  whose chains run down the channels, sit 0.36 to 0.51 ns after the core's mean, and
-  ``u_tile2`` 0.23 ns before it (flat clock check), where placement estimates had them within
-  0.2 ns. The pads near the hub can be moved by the ECO.
-- The AHB clock's tree: one register pin at 173 ps of clock slew at the typical corner.
-- Reset distribution to the pointing words (recovery -0.132 ns on 17 endpoints).
-- The long net with a tile diode at 2.57 ns of slew.
+Run 13 takes the tall tile (aspect 2.30, 654.72 x 1,485.54 um) and the floorplan adopted in
+``runs/core_utilization.rst`` (306 um band, die 3,264 x 1,976.94 um, aspect 1.65), and fixes
+each of run 11's misses at its cause rather than in the ECO's settings:
+
+- Partial sums. The 448 capture registers are held in the combine band, level with their pins,
+  while global placement runs (``flow/core/anchors.tcl``), so the four-way sums gather beside
+  them, and each partial sum gets a ``buf_4`` in every tile channel it crosses (672 repeaters)
+  before repair. Run 12, on run 11's floorplan with the registers held but without the channel
+  repeaters, showed the need: repair's repeaters were legalized into the bands, one of them drove
+  0.75 pF, and the path read -2.247 ns at global route.
+- Slew target. Repair works to 0.75 ns, about a tenth of the 7.142 ns period, from placement
+  through the ECO (``CORE_MAX_SLEW``), where run 11's ECO worked to the kit's 2.5 ns.
+- Reset. The core reset gets a buffer tree of its own (292 buffers in 3 levels, split by
+  location into groups of eight, ``flow/core/reset_tree.tcl``), with the tiles' reset pins on the
+  synchronizer's net. Run 11's repair had strung 5.5 ns of buf_1 and buf_2 cells across the die.
+- AHB clock. A sink farther than 150 um from its leaf buffer gets a buffer halfway (10 sinks).
+- Views. The tile's and core's timing views are written without the SDC's driving cells and
+  derates; the renames that were meant to do this never reached the global commands, so every
+  earlier view had them in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - run 11
+     - run 13
+   * - placement, slow setup (placement parasitics)
+     - -1.175 ns (scan port), -0.287 ns on a partial sum
+     - -0.190 ns (SRAM read to an AHB half word)
+   * - placement, worst recovery
+     - +1.071 ns
+     - +2.459 ns
+   * - tree and repair, slow setup / hold / fast hold
+     - -0.374 / +0.072 / +0.040 ns
+     - -0.213 / +0.068 / +0.037 ns
+   * - taps' mean arrivals, slow (placement parasitics)
+     - 4.257 to 4.447 ns
+     - 4.067 to 4.322 ns
+   * - global route overflow
+     - 5 GCells (Metal4)
+     - none
+   * - weight SRAMs at global route
+     - no overflow, worst A_DOUT 52.8 fF
+     - no overflow, worst A_DOUT 56.1 fF (``make check-bu3`` passes)
+   * - slow setup / hold after global route
+     - -6.315 / -0.277 ns
+     - -0.514 / -0.163 ns
+   * - global route time (8 threads against 6)
+     - 695 s
+     - 215 s
+
+From the global route::
+
+    Metal2          302374        113449           37.52%             0 /  0 /  0
+    Total          2009727        609429           30.32%             0 /  0 /  0
+    weight SRAMs: 10872 GCells, 0 overflowed, worst usage 100% (Metal3 at 29 1850 um)
+    A_DOUT loads: 512 nets, worst 56.1 fF (sram_dout_339), 0 over 64 fF
+
