@@ -32,10 +32,12 @@ step core-signoff signoff run signoff/gsbf_core.toml -j "$jobs"
 
 # OWN CHECKS
 for target in check-bu3 check-latency check-xprop check-floorplan check-scan-tile check-scan-core \
-    check-flat-timing check-clocks; do
+    check-flat-timing check-clocks check-views; do
   step "$target" make "$target"
 done
 step check-tm2-core make check-tm2 GDS=build/gsbf_core/6_final.gds TOP=gsbf_core
+step check-antenna-tile make check-antenna-strict GDS=build/gsbf_tile/6_final.gds TOP=gsbf_tile
+step check-antenna-core make check-antenna-strict GDS=build/gsbf_core/6_final.gds TOP=gsbf_core
 
 echo
 if ((${#failed[@]})); then

@@ -74,9 +74,10 @@ final-tile: route-tile
 	  for file in $(TILE_FINAL_FILES); do mv $(TILE_DIR)/$$file $(TILE_DIR)/6_1_$${file#6_}; done'
 
 # CONSTANT OUTPUTS
-# The free sites nearest to ps_data[0] lie 33 um from its port, since input buffers fill the
-# tile's north-east corner.
-TILE_MAX_TIE_DISTANCE := 40
+# The free sites nearest to ps_data[0] lay 33 um from its port in the first tile, since input
+# buffers fill the tile's north-east corner, and more than 40 um in the tall tile, whose corner
+# holds more of the broadcast's input buffers.
+TILE_MAX_TIE_DISTANCE := 80
 
 eco-tile: final-tile
 	$(STAGE) eco $(TILE_DIR) "$(addprefix $(TILE_DIR)/,$(TILE_FINAL_FILES))" \
