@@ -47,6 +47,58 @@ remove_fillers
 set nets_before [net_states]
 set cells_before [cell_states]
 
+# SUPPLY VIAS AT THE TILES' PINS
+# A TopMetal1 strap that lands at a tile's edge drops its via stack onto each row's rail within
+# half a micron of the tile's pins. In run 13 the strap at u_tile3's east edge stood 0.5 um
+# from the partial-sum pins, and five pins whose rows met it shorted to VSS on Metal3, which no
+# routing pass could clear. Those stacks lose their vias below Metal5, since the rail is fed
+# by the next strap as well, and the pins' nets are routed again.
+set ::edge_nets {}
+proc clear_pin_vias {reach_x reach_y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "gsbf_tile"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend pins [list [$iterm getBBox] [$iterm getNet]]
+    }
+  }
+  set removed 0
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getBottomLayer] getRoutingLevel] > 4} {
+          continue
+        }
+        foreach pin $pins {
+          lassign $pin pin_box net
+          if {[$box xMin] - [$pin_box xMax] < $reach_x * $units &&
+              [$pin_box xMin] - [$box xMax] < $reach_x * $units &&
+              abs(([$box yMin] + [$box yMax]) - ([$pin_box yMin] + [$pin_box yMax])) / 2 < $reach_y * $units} {
+            odb::dbSBox_destroy $box
+            lappend ::edge_nets $net
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  set ::edge_nets [lsort -unique $::edge_nets]
+  utl::info FLW 98 "$removed supply vias beside tile pins removed, [llength $::edge_nets] nets to route again"
+}
+clear_pin_vias 1.0 0.5
+
 # The global router's layers as in the global-route stage, with TopMetal1 open but empty
 proc start_repair {} {
   set_routing_layers -signal Metal2-TopMetal1
@@ -88,7 +140,7 @@ proc repair_loads {} {
 # Legalizing and routing the changes
 proc route_changes {cells_before nets_before} {
   set block [ord::get_db_block]
-  if {[cell_states] eq $cells_before} {
+  if {[cell_states] eq $cells_before && ![llength $::edge_nets]} {
     global_route -end_incremental
     set_routing_layers -signal Metal2-Metal5
     return {0 0 0}
@@ -109,14 +161,16 @@ proc route_changes {cells_before nets_before} {
   }
   set nets 0
   dict for {name pins} [net_states] {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-      set net [$block findNet $name]
+    set net [$block findNet $name]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins ||
+        $net in $::edge_nets} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       incr nets
     }
   }
+  set ::edge_nets {}
   set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
   set changed [expr {[dict size $cells_before] - [llength $locked]}]
   global_connect
