@@ -152,6 +152,47 @@ on this first recorded run). Its figures are in ``runs/signoff.csv``. The router
 few neighbouring nets, so the tile's Liberty views moved by 1 to 3 ps. The branch of the ECO
 that makes a new tie, for a tie that drives other cells too, never ran on this design.
 
+The tall tile
+-------------
+
+The core's outline attempts took the tile from aspect 2.0 to 2.30 (die 654.72 x 1,485.54 um,
+972,612 um2 against the 975,000 um2 goal), with a placement target of 0.66, since 0.70
+diverged in global placement (GPL-0305) at 2.30, 2.33 and 2.36. The whole tile flow ran again in
+``build/gsbf_tile`` at four threads (the first tile is kept in ``build/gsbf_tile_s8``), and its
+constant outputs' tie cells now stand up to 80 um from their ports, since no filler gap lay
+within 40 um of ``ps_data[0]``. The tile routes with no DRC marker and no antenna violation,
+but it no longer signs off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first tile (5775a32)
+     - tall tile
+   * - slow setup after global route / detailed route / final
+     - +0.057 / -0.149 / +0.035 ns
+     - -0.151 / -0.291 / -0.868 ns
+   * - slow setup at sign-off
+     - +0.033 ns
+     - -0.887 ns, 108 endpoints
+   * - load misses at sign-off (300 fF)
+     - none
+     - 5 port input buffers, worst ``input323/X`` 326.1 fF
+   * - history region after global route
+     - worst 80.6%
+     - worst 93.5%, 5 GCells above 90%
+
+The failing paths run from the tied quadrant inputs (``tile_qy``, ``tile_qx``) through the tap
+adders under their one-period bound. The final stage's repair on extracted parasitics made them
+worse: it split the inputs' fanout behind a ``buf_1`` that drives 184 fF at 1.16 ns of slew, the
+weak-buffer case that the core's ECO already keeps out of repair. The load misses are port input
+buffers that the same repair leaves alone. The history band is 639 um wide instead of 685 um at
+the same cell count, and five GCells in it rose above the 90% bar. These three stand in
+``signoff/pending`` (``gsbf_tile:slack``, ``gsbf_tile:electrical``, ``tile_history_congestion``).
+The next tile run needs the weak buffers kept out of the final stage's repair, the port buffers
+sized there, and a taller or sparser history band; it was not made in this session, since the
+core's closure run already stood on this tile.
+
 Not checked
 -----------
 
