@@ -87,13 +87,15 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs `signoff run --only lock,design,bench` on both levels, the mutant and coverage checks,
+It runs `signoff run --only lock,design,bench` on both levels, the unit bench of the sample
+count across its carries (`tb/gsbf_count_tb.sv`), the mutant and coverage checks,
 the tile flow through global placement (`make ci-flow`), `signoff run --early` on the placed tile
 and on the synthesized core, the floorplan check (`make check-floorplan`), and the latency,
 four-state and TopMetal2 checks.
 
-`make signoff` rebuilds both levels from the committed files to GDS, runs `signoff run` on the
-tile and then on the core, and then every own check below. It runs every step even when one
+`make signoff` rebuilds both levels from the committed files to GDS, writes the hand-off views,
+runs `signoff run` on the tile and then on the core, and then every own check below, the view
+check and the strict antenna deck on both GDS among them. It runs every step even when one
 fails, and fails if any did. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 
 Other targets:
@@ -110,4 +112,7 @@ Other targets:
 | `make check-scan-tile`, `check-scan-core` | scan shift simulation of every chain |
 | `make check-flat-timing`, `check-clocks` | flat timing and clock tree across both levels, from sign-off's netlists and SPEF |
 | `make congestion-tile` | history-region congestion after global routing |
+| `make handoff` | the chip top's files in `build/handoff/`: GDS, LEF with antenna figures, Liberty and SPEF at slow, typical and fast, netlists with and without supplies, SDC for `func` and `shift` |
+| `make check-views` | the core's Liberty against its netlist and SPEF on the port paths, slow and fast (`runs/core_views.rst`) |
+| `make check-antenna-strict GDS=... TOP=...` | the kit's antenna deck in its stricter form (`runs/antenna_strict.rst`) |
 | `python3 model/test_model.py` | self-checks of the reference model |
