@@ -598,3 +598,43 @@ From the global route::
     weight SRAMs: 10872 GCells, 0 overflowed, worst usage 100% (Metal3 at 29 1850 um)
     A_DOUT loads: 512 nets, worst 56.1 fF (sram_dout_339), 0 over 64 fF
 
+
+Run 13: detailed route, ECO and final database
+----------------------------------------------
+
+Detailed routing (8 threads, 57 minutes) ended with 15 markers that no pass could clear, all of
+them shorts to VSS on Metal3 at five partial-sum pins of ``u_tile3``: the tall tile puts its east
+edge 0.5 um west of a TopMetal1 strap, whose via stacks drop onto each row's rail, and the pins
+every third row (11.34 um) met them. The ECO now removes the supply vias below Metal5 within half
+a micron of a tile pin's row (80 vias at 20 pins, the rails being fed by the next strap too) and
+routes those pins' nets again, which cleared them. The final stage renames the 964 nets that
+shared their names with the partial-sum repeaters and reset-tree buffers, which Verilator refuses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's extraction, slow / fast
+     - run 11
+     - run 13
+   * - before the ECO: setup, hold
+     - -6.1 ns (partial sums), -0.26 ns
+     - -0.786 / +1.278 ns, -0.072 / -0.078 ns
+   * - final: setup
+     - -0.630 ns (sign-off)
+     - -0.439 ns (weight SRAM 3 to its AHB half word)
+   * - final: hold, slow / fast
+     - +0.027 ns (sign-off)
+     - +0.118 / -0.011 ns
+   * - ECO cells added, nets routed again
+     - 356, 1,062
+     - 211 + 13 in one antenna round, 912 + 28
+   * - routing and antenna violations after the ECO
+     - 0, 0
+     - 0, 0
+
+The worst setup paths of run 13 are the weight SRAMs' reads into their AHB half-word registers
+(BU-6), which the floorplan review foresaw once the registers were free to drift from their
+SRAM: the read leaves about 1 ns, and the 64 half-word registers of SRAM 3 were placed at x 1,412
+to 1,709 um, between 740 and 1,820 um west of the SRAM's pins (x 2,447 to 3,231 um), drawn
+toward the merge in the west band. The next run holds them beside their SRAM, as the capture
+registers are held. The partial sums, the reset and the AHB clock, run 11's misses, are no longer among the worst.

@@ -7,65 +7,70 @@ the framer in frames of 256 samples. Weights and control are loaded over AHB-Lit
 two levels: `gsbf_tile`, a hardened partition placed four times, and `gsbf_core`, the macro with
 the four tiles, eight SRAMs and its own logic.
 
-<img src="runs/core_final.png" width="480" alt="routed gsbf_core, run 11: four tiles, weight SRAMs on the north edge, output SRAMs at the east edge, own cells coloured by unit">
+<img src="runs/core_final.png" width="480" alt="routed gsbf_core, run 13: four tall tiles, weight SRAMs on the north edge, output SRAMs at the east edge, own cells coloured by unit">
 
-The design is **not signed off**. The tile is routed, has a GDS and its hand-off views, and its
-full sign-off ends `SIGNOFF PASS` (5775a32, `runs/tile_route.rst`). The core (run 11) is routed
-with no violation, has passed through its ECO stage and has a GDS and hand-off views; its full
-sign-off ends `SIGNOFF OPEN` (62d21b9, `runs/signoff.csv`, `runs/core_route.rst`). Hold, the skew
-at the port registers and every other group pass, among them DRC, LVS, equivalence, antennas,
-grid, IR drop, crossings, the bench on RTL and on the routed netlists, coverage and mutants.
-Three groups stay open by small margins: setup (-0.630 ns on 90 endpoints, the partial sums of
-beam 1 crossing the die) and recovery (-0.132 ns, the core reset into the pointing words), one
-clock pin's slew (173 ps against 150 ps at the typical corner, on the AHB reset synchronizer),
-and two pins over the slew limit (2.57 ns against 2.507 ns on one long net). Run 11's clock tree
-(region taps joined by a balanced trunk) replaced run 10's, whose 2 ns of skew had left setup
-at -1.626 ns and hold at -1.131 ns. RTL freeze is declared (`doc/plan.rst`, RTL freeze): the pass
-called for no RTL change. What is open is listed below and in `signoff/pending`.
+The design is **not signed off**. Both levels were rebuilt in this pass around a taller tile
+(aspect 2.30), which brings the core's outline to 1.65:1. The core (run 13) is routed with no
+violation, has a GDS and hand-off views, and its sign-off at 40f00ee was cut off
+before its verdict, when the machine that held the build was replaced; the items it had
+finished are below. Its clock tree and fixes at the causes of run 11's misses took setup from -0.630 to
+-0.439 ns (now only the weight SRAMs' reads into their AHB half words), recovery from -0.132 to
++2.43 ns, and global-route overflow from 5 GCells to none. The tall tile routes clean but its
+sign-off at f621bdf is `SIGNOFF OPEN` on setup (-0.887 ns on its tied quadrant inputs) and five
+port-buffer loads, and its history region reaches 93.5% after global routing; the first tile
+(5775a32, `SIGNOFF PASS`) met all three, so these are regressions of the taller outline, listed
+with their causes in `signoff/pending` and `runs/tile_route.rst`. RTL freeze stands
+(`doc/plan.rst`, RTL freeze): no RTL changed in this pass. Release 1.0 has not been made.
 
 ## Targets and results
 
 Figures name the run and commit that produced them. "Estimate" marks a figure from placement or
-global-route parasitics. The tile's sign-off figures are from its full run at 5775a32, after
-the ECO stage (`runs/tile_route.rst`); the core's from run 11 (`runs/core_route.rst`), whose
-sign-off ran at 62d21b9.
+global-route parasitics. The tile's figures are from the tall tile's sign-off at f621bdf
+(`runs/tile_route.rst`), the core's from run 13 (`runs/core_route.rst`), whose sign-off ran at
+40f00ee; the first tile's and run 11's figures are in `runs/signoff.csv` and the run records.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| beams per cycle, steady state | 8.0 | 8.000 | bench `workload`, 7afd5be | met |
-| bench on both levels | pass | 12 of 12 runs pass | `.ci/run` on a clean clone, 7afd5be | met |
-| mutants caught, all / control | 85% / 70% | core 30/30, 19/20; tile 30/30, 3/4 | `.ci/run` on a clean clone, 7afd5be | met |
-| line and branch coverage | 90% | 100% and 100%, both levels | `.ci/run` on a clean clone, 7afd5be | met |
+| beams per cycle, steady state | 8.0 | 8.000 | core and tile sign-off bench, 40f00ee | met |
+| bench on both levels | pass | 12 of 12 runs pass | core sign-off, 40f00ee; `.ci/run` on a clean clone, 81eaca1 | met |
+| mutants caught, all / control | 85% / 70% | core 30/30, 19/20; tile 30/30, 3/4 | `.ci/run` on a clean clone, 81eaca1 | met |
+| line and branch coverage | 90% | 100% and 100%, both levels | `.ci/run` on a clean clone, 81eaca1 | met |
+| sample count across its carries (OP-4) | reads consistent | 96 read pairs around bits 16, 32 and the wrap | `tb/gsbf_count_tb.sv` in `.ci/run`, 81eaca1 | met |
 | latency, sample to output SRAM | at most 15 cycles, the same every slot | 12 cycles for all 264 slots | `make check-latency`, 1bcf0c7 | met |
 | no unknown control output after reset | none | none in 1,055 clk and 377 hclk cycles | `make check-xprop`, 1bcf0c7 | met |
-| scan chains flushed | every chain | tile 2 chains, core 6 chains (17,587 flops) | `make check-scan-tile` at dab2939, `check-scan-core` on run 11's final database at 62d21b9 | met |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off with `--record`, 5775a32 | met |
-| tile setup / hold, both modes, slow and fast | met | +0.0326 / +0.0483 ns | tile sign-off, 5775a32 | met |
-| tile DRC, LVS, antennas, grid | clean | clean | tile sign-off, 5775a32 | met |
-| tile static IR drop | 1.0% (the tile's share of 3%) | 0.233% | tile sign-off, f4546b1 | met |
-| tile clock skew at port registers | 0.3 ns | 0.249 ns | tile sign-off, f4546b1 | met |
-| tile slew, capacitance, fanout | within limits | worst slew 1.815 ns of 2.507 ns | tile sign-off, 5775a32 | met |
-| tile utilization | 54% | 54.1% placed, 56.5% routed | tile run 5, c7c4265; `runs/tile_route.rst` | met at placement |
-| history-region congestion | no GCell above 90% after global routing | worst 80.6% | tile global route, f4546b1 | met |
-| core sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical open by small margins, every other group passes | core sign-off with `--record`, 62d21b9 | open |
-| core setup, slow | met | -0.630 ns, 90 of 12,523 endpoints (partial sums of beam 1 from `u_tile0` to the east column) | core sign-off, 62d21b9 | open |
-| core hold, slow and fast | met | +0.027 ns at the worst corner | core sign-off, 62d21b9 | met |
-| core recovery | met | -0.132 ns, 17 endpoints (core reset to the pointing words) | core sign-off, 62d21b9 | open |
-| core skew at port registers | 0.5 ns | within the limit | core sign-off, 62d21b9 | met |
-| core clock-pin slew, typical | 150 ps | 173 ps on 1 of 4,783 pins (`u_ahb_reset.stages[1]_reg`) | core sign-off, 62d21b9 | open |
-| core slew and load limits | within limits | 2 pins at 2.57 ns against 2.507 ns (one long net with a tile diode); loads within limits | core sign-off, 62d21b9 | open |
-| flat timing across both levels | met | setup -0.630 ns (func, slow); hold -0.018 ns (func and shift, fast) on a partial sum from `u_tile1`; boundary groups otherwise met | `make check-flat-timing` on the sign-off run's netlists and SPEF, 62d21b9 | open |
-| core register clock insertion, slow | | core 3.92 to 5.16 ns (0.82 ns spread); tiles' means -0.23 to +0.51 ns from the core's mean | `make check-clocks` (passes), 62d21b9 | see skew |
-| core DRC, LVS, equivalence, antennas, IR, gate-level bench | pass | pass | core sign-off, 62d21b9 | met |
-| weight SRAM escape at core global route (BU-3) | no overflow, A_DOUT within 64 fF | no overflow at the SRAMs; worst A_DOUT 52.8 fF | core run 11, 092e500; `make check-bu3` | met |
-| core global-route overflow | none | 5 GCells (Metal4), none near an SRAM; routed with no violation | core run 11, 092e500 | open |
-| core utilization (own cells over free area) | 52% | 36.0% placed; three attempts at a lower north band failed (`runs/core_utilization.rst`) | core run 11, 092e500 | open |
-| outline aspect | near 1.6:1 | 1.84 (3,454 x 1,879 um) | core runs 10 and 11 | open |
+| scan chains flushed | every chain | tile 2 chains; core 6 chains, 17,587 flops | `make check-scan-tile`, `check-scan-core` on the final databases, 40f00ee | met |
+| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical | tall tile sign-off with `--record`, f621bdf | open |
+| tile setup / hold, slow and fast | met | -0.887 ns (108 endpoints, quadrant inputs) / +0.053 ns | tile sign-off, f621bdf | open |
+| tile load limits | within limits | 5 port input buffers over 300 fF, worst 326.1 fF | tile sign-off, f621bdf | open |
+| tile DRC, LVS, antennas, grid, gate-level bench | clean | clean, gatesim 24 of 24 | tile sign-off, f621bdf | met |
+| tile static IR drop | 1.0% (the tile's share of 3%) | 0.149% | tile sign-off, f621bdf | met |
+| tile clock skew at port registers | 0.3 ns | 0.275 ns | tile sign-off, f621bdf | met |
+| tile die area | at most 975,000 um2 | 972,613 um2 (654.72 x 1,485.54 um) | tile sign-off, f621bdf | met |
+| tile utilization | 54% | 54.1% placed, 56.7% routed | `make check-floorplan`; tile sign-off, f621bdf | met |
+| history-region congestion | no GCell above 90% after global routing | worst 93.5%, 5 GCells above 90% | `make congestion-tile`, tall tile | open |
+| core sign-off | SIGNOFF PASS | no verdict: the run was cut off; setup, clocks and gatesim had failed | core sign-off with `--record`, 40f00ee | open |
+| core setup, slow | met | -0.439 ns, 71 of 12,523 endpoints (weight SRAM reads into the AHB half words) | core sign-off, 40f00ee | open |
+| core hold, every mode and corner | met | +0.013 ns (shift, fast) | core sign-off, 40f00ee | met |
+| core recovery | met | +2.43 ns | core sign-off, 40f00ee | met |
+| core skew at port registers | 0.5 ns | within the limit | core sign-off, 40f00ee | met |
+| core clock-pin slew, typical | 150 ps | 201.6 ps on 1 of 4,783 pins (`u_regs.u_request_sync.first_stage_reg`) | core sign-off, 40f00ee | open |
+| core slew and load limits | within limits | within limits | core sign-off, 40f00ee | met |
+| core gate-level bench on the final netlist | pass | 8 of 12 runs fail from one random start (seed2); synthesized netlist passes | core sign-off, 40f00ee | open |
+| flat timing across both levels | met | not obtained: the run was cut off | `make check-flat-timing` on the sign-off runs' netlists and SPEF, 40f00ee | open |
+| core register clock insertion, slow | | not obtained: the run was cut off | `make check-clocks`, 40f00ee | see skew |
+| core DRC, LVS, equivalence, antennas, IR | pass | equivalence, LVS, IR, grid and routing passed; DRC not reached | core sign-off, 40f00ee | open |
+| core die area | at most 6,040,000 um2 | 6,452,732 um2 (3,264 x 1,976.94 um) | run 13 | open |
+| weight SRAM escape at core global route (BU-3) | no overflow, A_DOUT within 64 fF | no overflow at the SRAMs; worst A_DOUT 56.1 fF | core run 13, `make check-bu3`, 66a6b68 | met |
+| core global-route overflow | none | none | core run 13, 66a6b68 | met |
+| core utilization (own cells over free area) | 52% | 36.7% placed; band heights and two other arrangements overflowed (`runs/core_utilization.rst`) | core run 13, `make check-floorplan` | open |
+| outline aspect | near 1.6:1 (within 0.1) | 1.65 (3,264 x 1,976.94 um) | core run 13, `make check-floorplan` | met |
 | channels between tiles | at most 30 um | 29.76 um | core runs | met |
-| tile cells (planned 18,000 at 8 beam units) | estimate | 38,550 synthesized, 39,740 placed | `make synth-tile`, 90b9025; tile run 5 | see `doc/plan.rst`, Sizes |
+| strict antenna deck, both GDS | no ratio above 220 | not obtained on run 13 (run 11: none above 220) | `make check-antenna-strict` (`runs/antenna_strict.rst`) | open |
+| core views against layout, port paths | within 50 ps | not obtained on run 13 (run 11: 41 ps worst) | `make check-views` (`runs/core_views.rst`) | open |
+| tile cells (planned 18,000 at 8 beam units) | estimate | 36,292 synthesized, 41,600 placed | tile sign-off, f621bdf | see `doc/plan.rst`, Sizes |
 | core own cells (planned 15,000) | estimate | 17,129 synthesized | `make synth-core`, 90b9025 | near |
-| TopMetal2 spacing in the core's GDS | 5 um beside wide lines | no TopMetal2 line wider than 5 um, no miss | `make check-tm2` on run 11's GDS, 62d21b9 | met |
-| core detailed route | no violation | no violation, no antenna violation after three rounds of diodes | core run 11, 092e500 | met |
+| TopMetal2 spacing in the core's GDS | 5 um beside wide lines | no TopMetal2 line wider than 5 um, no miss | `make check-tm2` on run 13's GDS, 40f00ee | met |
+| core detailed route | no violation | no violation after the ECO, no antenna violation | core run 13, cef8aeb | met |
 
 `BEAM_UNITS` is 8. Six beam units come nearest the 18,000-cell estimate but form only 12 beams,
 below the 16 beams and 8.0 beams per cycle that the requirements ask for (`doc/plan.rst`, Sizes).
