@@ -17,9 +17,13 @@ SRAM_LIB_FAST := $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(LIB_SLOW)
 
 # TOOLS
-# Six threads for OpenROAD and for read_slang. Global placement and repair results depend on
-# the count, so it is fixed here. This Yosys runs ABC in one process.
+# Six threads for read_slang, the hand-off views and the own checks. Global placement and repair
+# results depend on the count, so it is fixed here. This Yosys runs ABC in one process.
 THREADS := 6
+# Each level's layout runs at a count of its own: the tall tile's global placement converged at
+# four threads (runs/tile_route.rst, The tall tile) and the core's runs 11 to 13 ran at eight.
+TILE_THREADS := 4
+CORE_THREADS := 8
 export TMPDIR := /tmp
 STAGE := @bash flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
@@ -68,7 +72,7 @@ TILE_SETUP_MARGIN := 0.15
 
 TILE_ROUTING_LAYERS := Metal2-Metal4
 
-TILE_ENV = env DESIGN=gsbf_tile OUT_DIR=$(TILE_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
+TILE_ENV = env DESIGN=gsbf_tile OUT_DIR=$(TILE_DIR) FLOW_DIR=flow THREADS=$(TILE_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS= \
   LIB_SLOW=$(LIB_SLOW) LIB_TYP=$(LIB_TYP) LIB_FAST=$(LIB_FAST) \
   MACRO_LIBS_SLOW= MACRO_LIBS_TYP= MACRO_LIBS_FAST= SDC=$(TILE_SDC) \

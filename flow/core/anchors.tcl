@@ -56,6 +56,77 @@ proc anchors::release {} {
   }
 }
 
+# AHB READ HALF WORDS
+# Each weight SRAM's selected half of a read is registered beside it (doc/plan.rst, BU-6), but
+# the registers have one input from the SRAM and one output into the merge in the west band,
+# and run 13 placed SRAM 3's 740 to 1,820 um west of its pins, where the read missed setup by
+# 0.439 ns. Each half-word register is held outside its SRAM's pin edge, beyond the halo, at the
+# mean x of the SRAM outputs that reach its D input, while global placement runs.
+proc anchors::sram_sources {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match RM_IHPSG13* [$master getName]]} {
+      lappend found $iterm
+    } elseif {$depth > 1 && ![$master isSequential] && ![$master isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[anchors::sram_sources [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc anchors::hold_read_halves {block halo} {
+  variable held
+  set units [$block getDbUnitsPerMicron]
+  set site [expr {round(0.48 * $units)}]
+  set row [expr {round(3.78 * $units)}]
+  set core [$block getCoreArea]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {g_read_half\\?\[[0-9]+\\?\]\.half_word} [$inst getName]] ||
+        ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set sources [anchors::sram_sources [[$inst findITerm D] getNet] 3]
+    if {![llength $sources]} {
+      utl::error FLW 99 "no SRAM output found within three gates of [$inst getName]/D"
+    }
+    set macro [[lindex $sources 0] getInst]
+    set box [$macro getBBox]
+    set x 0
+    set y 0
+    foreach iterm $sources {
+      set pin [$iterm getBBox]
+      set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0 / [llength $sources]}]
+      set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0 / [llength $sources]}]
+    }
+    set offset [expr {round($halo * $units) + 2 * $row}]
+    if {$y < ([$box yMin] + [$box yMax]) / 2.0} {
+      set y [expr {[$box yMin] - $offset}]
+    } else {
+      set y [expr {[$box yMax] + $offset}]
+    }
+    set x [expr {[$core xMin] + $site * round(($x - [$core xMin]) / $site)}]
+    set y [expr {[$core yMin] + $row * round(double($y - [$core yMin]) / $row)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 99 "no AHB read half-word register found"
+  }
+  utl::info FLW 99 "$count AHB read half-word registers held beside their SRAMs"
+}
+
 # BROADCAST REGISTERS
 # Each broadcast bit reaches all four tiles, so its register adds the same wire wherever it
 # stands along the row. Left free, the registers gathered over u_tile1 and u_tile2 between the

@@ -102,11 +102,13 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
 report_cts -out_file $reports/cts_tree.txt
 
-# FAR SINKS OF THE AHB CLOCK
-# The builder's clusters of the AHB clock took in outliers: run 11 clocked the AHB reset
-# synchronizer from a leaf 320 um away, at 173 ps of slew against the 150 ps limit (typical).
-# A sink farther than CTS_LEAF_REACH from its leaf buffer gets a buffer halfway along. This
-# clock is not balanced against clk, so the extra stage costs nothing.
+# FAR SINKS
+# The builder's clusters took in outliers: run 11 clocked the AHB reset synchronizer from a
+# leaf 320 um away, at 173 ps of slew against the 150 ps limit (typical), and run 13 clocked
+# u_regs.u_request_sync's first stage on clk at 201.6 ps. A register or clock gate farther than
+# CTS_LEAF_REACH from its leaf buffer gets a buffer halfway along. The AHB clock is not balanced
+# against clk, so there the extra stage costs nothing; on clk it comes before the trunk is
+# measured, and the hold and setup repair after the tree see its delay. Macros keep their leaf.
 proc split_far_sinks {port reach master_name} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -132,7 +134,7 @@ proc split_far_sinks {port reach master_name} {
           lappend next [[$inst findITerm X] getNet]
           continue
         }
-        if {$driver eq ""} {
+        if {$driver eq "" || [[$inst getMaster] isBlock]} {
           continue
         }
         lassign [[$driver getInst] getLocation] dx dy
@@ -161,6 +163,7 @@ proc split_far_sinks {port reach master_name} {
   utl::info FLW 94 "$port: $split sinks beyond $reach um of their leaf get a buffer of their own"
 }
 split_far_sinks hclk $::env(CTS_LEAF_REACH) sg13g2_buf_8
+split_far_sinks clk $::env(CTS_LEAF_REACH) sg13g2_buf_8
 
 # TRUNK
 # With the trees built, each tap's latency to its registers is measured (a tile's includes the

@@ -40,8 +40,17 @@ set nets_before [net_states]
 set cells_before [cell_states]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+# Fanout repair splits a net behind the weakest buffer that it may use and leaves that buffer's
+# own net to a later pass. On the tall tile this put the quadrant inputs' taps behind a buf_1
+# driving 184 fF at 1.16 ns of slew and took setup from -0.291 to -0.868 ns, so the two
+# smallest buffers and the delay cells are kept out of load and setup repair, as in the core's
+# ECO. Hold repair needs the delay cells and gets them back.
+set weak {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd3_1}
+set_dont_use $weak
 repair_design -cap_margin $::env(ECO_MARGIN) -slew_margin $::env(ECO_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+unset_dont_use $weak
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 

@@ -142,8 +142,11 @@ tee -quiet -file $reports/scan_chains.txt {report_dft_plan -verbose}
 execute_dft_plan
 
 # Port buffers come after stitching, so that the scan ports get theirs too. Stitching leaves
-# the scan outputs' old nets behind with nothing on them, and those go.
-buffer_ports
+# the scan outputs' old nets behind with nothing on them, and those go. The tall tile's routed
+# input nets took five buf_1 port buffers over their 300 fF limit, which the final repair left,
+# so each input gets a buf_4 (1.2 pF) and its long net keeps one strong driver.
+buffer_ports -inputs -buffer_cell sg13g2_buf_4
+buffer_ports -outputs
 global_connect
 set empty_nets {}
 foreach net [$block getNets] {
