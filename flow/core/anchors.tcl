@@ -56,12 +56,15 @@ proc anchors::release {} {
   }
 }
 
-# AHB READ HALF WORDS
-# Each weight SRAM's selected half of a read is registered beside it (doc/plan.rst, BU-6), but
-# the registers have one input from the SRAM and one output into the merge in the west band,
-# and run 13 placed SRAM 3's 740 to 1,820 um west of its pins, where the read missed setup by
-# 0.439 ns. Each half-word register is held outside its SRAM's pin edge, beyond the halo, at the
-# mean x of the SRAM outputs that reach its D input, while global placement runs.
+# SRAM READ REGISTERS
+# Each weight SRAM's selected half of a read is registered beside it (doc/plan.rst, BU-6), and
+# so is each beam's staged word, but the registers have one input from the SRAM and their
+# outputs cross the die, so wirelength leaves them anywhere between. Run 13 placed SRAM 3's
+# half words 740 to 1,820 um west of its pins, where the read missed setup by 0.439 ns, and
+# run 14's first global route found SRAM 1's staged words behind six repeaters (-0.592 ns).
+# Each such register is held outside its SRAM's pin edge, beyond the halo, at the mean x of
+# the SRAM outputs that reach its D input, one row further out for each register already
+# held at that x, while global placement runs.
 proc anchors::sram_sources {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -83,16 +86,16 @@ proc anchors::sram_sources {net depth} {
   return $found
 }
 
-proc anchors::hold_read_halves {block halo} {
+proc anchors::hold_sram_reads {block halo pattern} {
   variable held
   set units [$block getDbUnitsPerMicron]
   set site [expr {round(0.48 * $units)}]
   set row [expr {round(3.78 * $units)}]
   set core [$block getCoreArea]
   set count 0
+  set taken {}
   foreach inst [$block getInsts] {
-    if {![regexp {g_read_half\\?\[[0-9]+\\?\]\.half_word} [$inst getName]] ||
-        ![[$inst getMaster] isSequential]} {
+    if {![regexp $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
       continue
     }
     set sources [anchors::sram_sources [[$inst findITerm D] getNet] 3]
@@ -108,13 +111,15 @@ proc anchors::hold_read_halves {block halo} {
       set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0 / [llength $sources]}]
       set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0 / [llength $sources]}]
     }
-    set offset [expr {round($halo * $units) + 2 * $row}]
+    set x [expr {[$core xMin] + $site * round(($x - [$core xMin]) / $site)}]
+    set key [list $macro $x]
+    dict incr taken $key
+    set offset [expr {round($halo * $units) + (1 + [dict get $taken $key]) * $row}]
     if {$y < ([$box yMin] + [$box yMax]) / 2.0} {
       set y [expr {[$box yMin] - $offset}]
     } else {
       set y [expr {[$box yMax] + $offset}]
     }
-    set x [expr {[$core xMin] + $site * round(($x - [$core xMin]) / $site)}]
     set y [expr {[$core yMin] + $row * round(double($y - [$core yMin]) / $row)}]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -122,9 +127,9 @@ proc anchors::hold_read_halves {block halo} {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 99 "no AHB read half-word register found"
+    utl::error FLW 99 "no SRAM read register matches $pattern"
   }
-  utl::info FLW 99 "$count AHB read half-word registers held beside their SRAMs"
+  utl::info FLW 99 "$count SRAM read registers ($pattern) held beside their SRAMs"
 }
 
 # BROADCAST REGISTERS

@@ -130,11 +130,15 @@ pdn-core: scan-core
 	  SRAM_STRAP_WIDTH=$(CORE_SRAM_STRAP_WIDTH) SUPPLY_PIN_LENGTH=$(CORE_SUPPLY_PIN_LENGTH) \
 	  $(OPENROAD) flow/core/pdn.tcl
 
+# Registers held beside the weight SRAM whose read reaches their D input (anchors.tcl)
+CORE_SRAM_READ_REGISTERS := g_read_half.*half_word|g_staging.*stage_word
+
 global-place-core: pdn-core
 	$(STAGE) global_place $(CORE_DIR) "$(CORE_DIR)/3_1_global_place.odb" \
 	  "flow/core/global_place.tcl flow/core/anchors.tcl flow/core/stitch.tcl $(CORE_INPUTS) $(CORE_DIR)/2_3_pdn.odb" \
 	  $(CORE_ENV) PLACE_DENSITY=$(CORE_PLACE_DENSITY) BROADCAST_ROWS=$(CORE_BROADCAST_ROWS) \
-	  BROADCAST_LIFT=$(CORE_BROADCAST_LIFT) $(OPENROAD) flow/core/global_place.tcl
+	  BROADCAST_LIFT=$(CORE_BROADCAST_LIFT) SRAM_READ_REGISTERS="$(CORE_SRAM_READ_REGISTERS)" \
+	  $(OPENROAD) flow/core/global_place.tcl
 
 repair-core: global-place-core
 	$(STAGE) repair $(CORE_DIR) "$(CORE_DIR)/3_2_repair.odb" \
@@ -169,6 +173,8 @@ CORE_CTS_CLUSTER_DIAMETER := 60
 CORE_CTS_BUF_DISTANCE := 200
 # Farthest AHB clock sink from its leaf buffer (run 11: 173 ps of slew, typical, at 320 um)
 CORE_CTS_LEAF_REACH := 150
+CORE_CTS_CLK_REACH := 150
+CORE_SRAM_CLOCK_LIFT := 3
 CORE_HOLD_MARGIN := 0.05
 # The trunk from the port to the region taps: buffers at most 250 um apart, an estimate of
 # 0.7 ps/um for placing the hub, and pads (about 60 ps a buffer) added to each chain until the
@@ -210,7 +216,8 @@ cts-core: place-core sram-view-fast-core
 	  "flow/core/cts.tcl flow/core/clock_trunk.tcl $(CORE_BACK_INPUTS) $(CORE_DIR)/3_place.odb" \
 	  $(CORE_BACK_ENV) CTS_CLUSTER_SIZE=$(CORE_CTS_CLUSTER_SIZE) \
 	  CTS_CLUSTER_DIAMETER=$(CORE_CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CORE_CTS_BUF_DISTANCE) \
-	  CTS_LEAF_REACH=$(CORE_CTS_LEAF_REACH) \
+	  CTS_LEAF_REACH=$(CORE_CTS_LEAF_REACH) CTS_CLK_REACH=$(CORE_CTS_CLK_REACH) \
+	  SRAM_CLOCK_LIFT=$(CORE_SRAM_CLOCK_LIFT) \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) SRAM_GATE_TAPS="$(CORE_SRAM_GATE_TAPS)" \
 	  CTS_TRUNK_BUFFER=$(CORE_CTS_TRUNK_BUFFER) CTS_STAGE_LENGTH=$(CORE_CTS_STAGE_LENGTH) \
 	  CTS_WIRE_DELAY=$(CORE_CTS_WIRE_DELAY) CTS_PAD_DELAY=$(CORE_CTS_PAD_DELAY) CTS_TRUNK_TOLERANCE=$(CORE_CTS_TRUNK_TOLERANCE) \

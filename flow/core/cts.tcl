@@ -106,7 +106,7 @@ report_cts -out_file $reports/cts_tree.txt
 # The builder's clusters took in outliers: run 11 clocked the AHB reset synchronizer from a
 # leaf 320 um away, at 173 ps of slew against the 150 ps limit (typical), and run 13 clocked
 # u_regs.u_request_sync's first stage on clk at 201.6 ps. A register or clock gate farther than
-# CTS_LEAF_REACH from its leaf buffer gets a buffer halfway along. The AHB clock is not balanced
+# CTS_LEAF_REACH (CTS_CLK_REACH on clk) from its leaf buffer gets a buffer halfway along. The AHB clock is not balanced
 # against clk, so there the extra stage costs nothing; on clk it comes before the trunk is
 # measured, and the hold and setup repair after the tree see its delay. Macros keep their leaf.
 proc split_far_sinks {port reach master_name} {
@@ -131,7 +131,10 @@ proc split_far_sinks {port reach master_name} {
           continue
         }
         if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm X] getNet]
+          set out [[$inst findITerm X] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
           continue
         }
         if {$driver eq "" || [[$inst getMaster] isBlock]} {
@@ -163,7 +166,9 @@ proc split_far_sinks {port reach master_name} {
   utl::info FLW 94 "$port: $split sinks beyond $reach um of their leaf get a buffer of their own"
 }
 split_far_sinks hclk $::env(CTS_LEAF_REACH) sg13g2_buf_8
-split_far_sinks clk $::env(CTS_LEAF_REACH) sg13g2_buf_8
+if {$::env(CTS_CLK_REACH) > 0} {
+  split_far_sinks clk $::env(CTS_CLK_REACH) sg13g2_buf_8
+}
 
 # TRUNK
 # With the trees built, each tap's latency to its registers is measured (a tile's includes the
@@ -257,6 +262,23 @@ foreach {iterm source} $sram_clocks {
   }
   if {![info exists feed]} {
     set feed [[$best findITerm A] getNet]
+    # Run 14's global route clocked weight SRAM 3 at 4.29 ns and its AHB half-word registers,
+    # behind their clock gate, at 3.58 ns: the read's 5.45 ns clock-to-output then left no room
+    # for the skew. A weight SRAM is fed SRAM_CLOCK_LIFT buffer levels above its leaf, so that
+    # it is clocked ahead of the registers that take its reads; its own inputs have nanoseconds
+    # to spare (doc/plan.rst, BU-6).
+    for {set level 0} {$level < $::env(SRAM_CLOCK_LIFT)} {incr level} {
+      set up ""
+      foreach driver [$feed getITerms] {
+        if {[$driver isOutputSignal]} {
+          set up [$driver getInst]
+        }
+      }
+      if {$up eq "" || ![string match sg13g2_buf* [[$up getMaster] getName]]} {
+        break
+      }
+      set feed [[$up findITerm A] getNet]
+    }
   }
   set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_sram_$name]

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 }
 anchors::hold_captures $block $tiles [expr {double([[[lindex $tiles end] getBBox] xMax]) / $units}] \
   [expr {double($band_right) / $units - $::env(MACRO_HALO)}]
-anchors::hold_read_halves $block $::env(MACRO_HALO)
+anchors::hold_sram_reads $block $::env(MACRO_HALO) $::env(SRAM_READ_REGISTERS)
 if {$::env(BROADCAST_ROWS) > 0} {
   anchors::hold_broadcast $block $tiles $::env(BROADCAST_LIFT) $::env(BROADCAST_ROWS)
 }

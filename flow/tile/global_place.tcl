@@ -143,10 +143,38 @@ execute_dft_plan
 
 # Port buffers come after stitching, so that the scan ports get theirs too. Stitching leaves
 # the scan outputs' old nets behind with nothing on them, and those go. The tall tile's routed
-# input nets took five buf_1 port buffers over their 300 fF limit, which the final repair left,
-# so each input gets a buf_4 (1.2 pF) and its long net keeps one strong driver.
-buffer_ports -inputs -buffer_cell sg13g2_buf_4
-buffer_ports -outputs
+# tile took the buf_1 port buffers of its five single-bit control inputs (reset, scan enable,
+# feed valid and the quadrant bits, each with thousands of loads) over their 300 fF limit, and
+# the final repair left them, so an input with more loads than the fanout limit gets a buf_4
+# (1.2 pF). Giving every input a buf_4 crowded the north strip's 448 broadcast buffers and
+# overflowed global routing there (116 GCells).
+set wide_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ne "clk" &&
+      [llength [$net getITerms]] > 8} {
+    lappend wide_inputs [$bterm getName]
+  }
+}
+buffer_ports
+set strong [[ord::get_db] findMaster sg13g2_buf_4]
+set unbuffered {}
+foreach name $wide_inputs {
+  set buffer ""
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      set buffer $inst
+    }
+  }
+  if {$buffer eq ""} {
+    lappend unbuffered $name
+  } else {
+    $buffer swapMaster $strong
+  }
+}
+utl::info FLW 103 "wide inputs: [llength $wide_inputs] ($wide_inputs), without a port buffer:\
+  [llength $unbuffered] ($unbuffered)"
 global_connect
 set empty_nets {}
 foreach net [$block getNets] {
