@@ -193,6 +193,96 @@ The next tile run needs the weak buffers kept out of the final stage's repair, t
 sized there, and a taller or sparser history band; it was not made in this session, since the
 core's closure run already stood on this tile.
 
+The tall tile, second run
+-------------------------
+
+The second run of the tall tile (``make tile`` at 24ccd71 and after, four threads, pinned as
+``TILE_THREADS``) makes the three fixes named above:
+
+- Port buffers. The tile's inputs with more loads than the fanout limit of 8 (``rst_n``,
+  ``tile_qx``, ``tile_qy``; ``scan_en`` has no port buffer, being under case analysis) get a
+  ``buf_4`` port buffer (1.2 pF) in place of the ``buf_1`` (0.3 pF) that ``buffer_ports``
+  gives. A first try gave every input a ``buf_4``: the 518 input buffers then crowded the
+  north strip, where the broadcast enters, and global routing overflowed there (116 GCell
+  layers, all at y 1,425 to 1,469 um), so that try was stopped at global route.
+- Final repair. The final stage keeps ``buf_1``, ``buf_2`` and the delay cells out of load and
+  setup repair, as the core's ECO does, and gives the delay cells back to hold repair.
+- History band. ``TILE_HISTORY_SPREAD`` goes from 1.35 to 1.45, which gives the band 7% more
+  height for the 7% of width that the taller outline took. Both spreads ran side by side to
+  global route with the other two fixes, in folders of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - history region after global route
+     - spread 1.35
+     - spread 1.45
+   * - worst GCell
+     - 90.6%
+     - 88.9%
+   * - GCells above 90%
+     - 5
+     - 0
+   * - band, y
+     - 472.5 to 1,009.3 um
+     - 461.2 to 1,020.6 um
+
+The run at 1.45 was kept. Its figures, from the flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tall tile, first run (f621bdf)
+     - tall tile, second run
+   * - slow setup after global route / detailed route / final
+     - -0.151 / -0.291 / -0.868 ns
+     - +0.059 / -0.134 / +0.032 ns
+   * - fast hold, final
+     - not recorded
+     - +0.050 ns
+   * - load misses in the final stage's report
+     - not recorded
+     - none
+   * - final stage's ECO
+     - not recorded
+     - 28 cells added, 1 changed, 57 nets routed again
+   * - routing markers, nets over the antenna ratio
+     - 0, 0
+     - 0, 0
+   * - history region after global route
+     - worst 93.5%, 5 GCells above 90%
+     - worst 88.9%, none above 90%
+
+The whole flow took about 41 minutes at four threads on this machine (detailed route 21).
+
+``signoff run signoff/gsbf_tile.toml --record`` on this tile at 32d5d93 (the tile's flow files
+as committed there) gave ``SIGNOFF PASS gsbf_tile: 28 passed`` after the three pending rows of
+the first run were removed, which sign-off had failed as rows with nothing under them. Its
+figures, from ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tall tile, second run
+   * - setup, slow, func / shift
+     - +0.101 / +0.123 ns
+   * - hold, fast, func and shift
+     - +0.030 ns
+   * - electrical, gatesim, DRC, LVS, routing, antenna
+     - pass (gatesim 24 of 24)
+   * - static IR drop
+     - 0.165% (1.98 mV)
+   * - clock skew, port skew, clock-pin slew
+     - 0.373 ns, 0.270 ns, 62.9 ps
+   * - clock arrival at the registers, slow / typical / fast
+     - 1.732 / 1.080 / 0.720 ns
+   * - placed cells, cell area, utilization
+     - 41,645, 534,237 um2, 56.8%
+   * - power (bench workload)
+     - 42.6 mW
+
 Not checked
 -----------
 
