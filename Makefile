@@ -66,7 +66,11 @@ TILE_STRAP_PITCH := 75.6
 # taller outline a target of 0.70 diverged late in the routability passes (GPL-0305) at
 # aspects 2.30, 2.33 and 2.36, though not at 2.24, and 0.66 converged at 2.30.
 TILE_PLACE_DENSITY := 0.66
-TILE_HISTORY_SPREAD := 1.35
+# The tall tile's history band is 639 um wide instead of 685 um, and at a spread of 1.35 five
+# of its GCells rose above 90% after global routing (worst 93.5%, then 90.6% at four threads
+# with the final port buffers); 1.45 gives the band 7% more height, as the width lost, and
+# its worst GCell fell to 88.9% with none above 90% (runs/tile_route.rst).
+TILE_HISTORY_SPREAD := 1.45
 TILE_HISTORY_DENSITY := 0.52
 TILE_SETUP_MARGIN := 0.15
 

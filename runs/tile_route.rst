@@ -256,8 +256,8 @@ The run at 1.45 was kept. Its figures, from the flow's own reports:
 
 The whole flow took about 41 minutes at four threads on this machine (detailed route 21).
 
-``signoff run signoff/gsbf_tile.toml --record`` on this tile at 32d5d93 (the tile's flow files
-as committed there) gave ``SIGNOFF PASS gsbf_tile: 28 passed`` after the three pending rows of
+``signoff run signoff/gsbf_tile.toml --record`` on this tile at 32d5d93 (with the spread of 1.45
+then still uncommitted in the Makefile; it is committed with this record) gave ``SIGNOFF PASS gsbf_tile: 28 passed`` after the three pending rows of
 the first run were removed, which sign-off had failed as rows with nothing under them. Its
 figures, from ``report.json``:
 

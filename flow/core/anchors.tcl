@@ -133,52 +133,6 @@ proc anchors::hold_sram_reads {block halo pattern} {
   utl::info FLW 99 "$count SRAM read registers ($pattern) held beside their SRAMs"
 }
 
-# SAMPLE COUNTERS
-# The sample count and the framing-error count advance on the beat pairing, whose registers
-# stand beside the sample pins on the south edge, but wirelength drew the counters 1.7 mm
-# north to the pointing logic and AHB registers that read them. Run 14's first global routes
-# then found the beat register's 2 mm of wire, the counters' two 16-bit increments and 0.6 ns
-# of clock skew on one path (-0.72 to -0.91 ns). The counters are held in a block of rows
-# inward of PORT while global placement runs, so that the increment is local and the count's
-# readers, which only compare or copy it, take the long wire from a register.
-proc anchors::hold_near_port {block port pattern columns} {
-  variable held
-  set units [$block getDbUnitsPerMicron]
-  set site [expr {round(0.48 * $units)}]
-  set row [expr {round(3.78 * $units)}]
-  set pitch [expr {16 * $site}]
-  set core [$block getCoreArea]
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    utl::error FLW 104 "no port $port to hold $pattern beside"
-  }
-  set box [$bterm getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set south [expr {$port_y < ([$core yMin] + [$core yMax]) / 2}]
-  set insts [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential] ?
-      [$inst getName] : [continue]}
-  }]]
-  if {![llength $insts]} {
-    utl::error FLW 104 "no register matches $pattern"
-  }
-  set index 0
-  foreach name $insts {
-    set inst [$block findInst $name]
-    set column [expr {$index % $columns - $columns / 2}]
-    set level [expr {4 + $index / $columns}]
-    set x [expr {$port_x + $column * $pitch}]
-    set x [expr {[$core xMin] + $site * round(double($x - [$core xMin]) / $site)}]
-    set y [expr {$south ? [$core yMin] + $level * $row : [$core yMax] - ($level + 1) * $row}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-    incr index
-  }
-  utl::info FLW 105 "[llength $insts] registers ($pattern) held beside $port"
-}
-
 # BROADCAST REGISTERS
 # Each broadcast bit reaches all four tiles, so its register adds the same wire wherever it
 # stands along the row. Left free, the registers gathered over u_tile1 and u_tile2 between the

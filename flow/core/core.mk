@@ -132,16 +132,12 @@ pdn-core: scan-core
 
 # Registers held beside the weight SRAM whose read reaches their D input (anchors.tcl)
 CORE_SRAM_READ_REGISTERS := g_read_half.*half_word
-# The sample-in counters, held beside the sample pins (anchors.tcl)
-CORE_COUNTER_PORT := smp_first
-CORE_COUNTER_REGISTERS := ^u_sample_in.(sample_count|framing_errors|count_ones|error_ones)
 
 global-place-core: pdn-core
 	$(STAGE) global_place $(CORE_DIR) "$(CORE_DIR)/3_1_global_place.odb" \
 	  "flow/core/global_place.tcl flow/core/anchors.tcl flow/core/stitch.tcl $(CORE_INPUTS) $(CORE_DIR)/2_3_pdn.odb" \
 	  $(CORE_ENV) PLACE_DENSITY=$(CORE_PLACE_DENSITY) BROADCAST_ROWS=$(CORE_BROADCAST_ROWS) \
 	  BROADCAST_LIFT=$(CORE_BROADCAST_LIFT) SRAM_READ_REGISTERS="$(CORE_SRAM_READ_REGISTERS)" \
-	  COUNTER_PORT=$(CORE_COUNTER_PORT) COUNTER_REGISTERS="$(CORE_COUNTER_REGISTERS)" \
 	  $(OPENROAD) flow/core/global_place.tcl
 
 repair-core: global-place-core
@@ -177,8 +173,11 @@ CORE_CTS_CLUSTER_DIAMETER := 60
 CORE_CTS_BUF_DISTANCE := 200
 # Farthest AHB clock sink from its leaf buffer (run 11: 173 ps of slew, typical, at 320 um)
 CORE_CTS_LEAF_REACH := 150
+# On clk a reach of 150 um split 89 sinks from their leaves, and each extra stage delayed a
+# launch; 300 um splits about 20 and still catches run 13's 201.6 ps pin.
 CORE_CTS_CLK_REACH := 300
-CORE_SRAM_CLOCK_LIFT := 3
+# Buffer levels above its nearest leaf at which a weight SRAM's clock is taken (cts.tcl)
+CORE_SRAM_CLOCK_LIFT := 2
 CORE_HOLD_MARGIN := 0.05
 # The trunk from the port to the region taps: buffers at most 250 um apart, an estimate of
 # 0.7 ps/um for placing the hub, and pads (about 60 ps a buffer) added to each chain until the

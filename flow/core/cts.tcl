@@ -262,9 +262,9 @@ foreach {iterm source} $sram_clocks {
   }
   if {![info exists feed]} {
     set feed [[$best findITerm A] getNet]
-    # Run 14's global route clocked weight SRAM 3 at 4.29 ns and its AHB half-word registers,
-    # behind their clock gate, at 3.58 ns: the read's 5.45 ns clock-to-output then left no room
-    # for the skew. A weight SRAM is fed SRAM_CLOCK_LIFT buffer levels above its leaf, so that
+    # A global route of run 14 clocked weight SRAM 3 at 4.29 ns and its AHB half-word
+    # registers, behind their clock gate, at 3.58 ns: the read's 5.45 ns clock-to-output then
+    # left no room for the skew. A weight SRAM is fed SRAM_CLOCK_LIFT buffer levels above its leaf, so that
     # it is clocked ahead of the registers that take its reads; its own inputs have nanoseconds
     # to spare (doc/plan.rst, BU-6).
     for {set level 0} {$level < $::env(SRAM_CLOCK_LIFT)} {incr level} {

@@ -19,7 +19,6 @@ foreach inst [$block getInsts] {
 anchors::hold_captures $block $tiles [expr {double([[[lindex $tiles end] getBBox] xMax]) / $units}] \
   [expr {double($band_right) / $units - $::env(MACRO_HALO)}]
 anchors::hold_sram_reads $block $::env(MACRO_HALO) $::env(SRAM_READ_REGISTERS)
-anchors::hold_near_port $block $::env(COUNTER_PORT) $::env(COUNTER_REGISTERS) 12
 if {$::env(BROADCAST_ROWS) > 0} {
   anchors::hold_broadcast $block $tiles $::env(BROADCAST_LIFT) $::env(BROADCAST_ROWS)
 }
