@@ -174,7 +174,8 @@ CORE_CTS_BUF_DISTANCE := 200
 # Farthest AHB clock sink from its leaf buffer (run 11: 173 ps of slew, typical, at 320 um)
 CORE_CTS_LEAF_REACH := 150
 # On clk a reach of 150 um split 89 sinks from their leaves, and each extra stage delayed a
-# launch; 300 um splits about 20 and still catches run 13's 201.6 ps pin.
+# launch; 300 um split 18 in a trial run. Whether it reaches the pin that run 13 left at
+# 201.6 ps is for sign-off to show.
 CORE_CTS_CLK_REACH := 300
 # Buffer levels above its nearest leaf at which a weight SRAM's clock is taken (cts.tcl)
 CORE_SRAM_CLOCK_LIFT := 2
