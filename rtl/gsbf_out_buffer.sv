@@ -65,21 +65,24 @@ module gsbf_out_buffer
     end
   end
 
-  // Two 16-bit groups keep the carry chain short.
+  // Two 16-bit groups keep the carry chain short. The enable and slot issue come from across
+  // the die, so the stepped count is formed from the registers and drop only selects it.
   logic [1:0][15:0] dropped_group;
-  logic [1:0][15:0] dropped_next;
+  logic [1:0][15:0] dropped_stepped;
   logic             dropped_ones;                      // low group all ones
 
-  assign dropped_next[0] = dropped_group[0] + 16'(drop);
-  assign dropped_next[1] = dropped_group[1] + 16'(drop & dropped_ones);
+  assign dropped_stepped[0] = dropped_group[0] + 1'b1;
+  assign dropped_stepped[1] = dropped_ones ? dropped_group[1] + 1'b1 : dropped_group[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_group <= '0;
       dropped_ones <= 1'b0;
+    end else if (drop) begin
+      dropped_group <= dropped_stepped;
+      dropped_ones <= &dropped_stepped[0];
     end else begin
-      dropped_group <= dropped_next;
-      dropped_ones <= &dropped_next[0];
+      dropped_ones <= &dropped_group[0];
     end
   end
 

@@ -73,19 +73,23 @@ module gsbf_sample_in
   localparam int GROUP_BITS = 16;
   localparam int COUNT_GROUPS = COUNT_BITS / GROUP_BITS;
 
+  // The beat registers stand at the sample pins and the counters near their readers, so
+  // slot_issue arrives late. The stepped count and its all-ones flags are formed from the
+  // registers alone, and slot_issue only selects.
   logic [COUNT_GROUPS-1:0][GROUP_BITS-1:0] count_group;
+  logic [COUNT_GROUPS-1:0][GROUP_BITS-1:0] count_stepped;
   logic [COUNT_GROUPS-1:0][GROUP_BITS-1:0] count_next;
-  logic [COUNT_GROUPS-1:1]                 count_carry;
   logic [COUNT_GROUPS-1:1]                 count_ones;   // every group below is all ones
   logic [COUNT_GROUPS-1:1]                 ones_next;
 
-  assign count_next[0] = count_group[0] + GROUP_BITS'(slot_issue);
+  assign count_stepped[0] = count_group[0] + 1'b1;
 
   for (genvar group = 1; group < COUNT_GROUPS; group++) begin : g_count
-    assign count_carry[group] = slot_issue & count_ones[group];
-    assign count_next[group] = count_group[group] + GROUP_BITS'(count_carry[group]);
-    assign ones_next[group] = &count_next[group-1:0];
+    assign count_stepped[group] = count_ones[group] ? count_group[group] + 1'b1 : count_group[group];
+    assign ones_next[group] = slot_issue ? &count_stepped[group-1:0] : &count_group[group-1:0];
   end
+
+  assign count_next = slot_issue ? count_stepped : count_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,19 +104,21 @@ module gsbf_sample_in
   assign sample_count = count_group;
 
   logic [1:0][GROUP_BITS-1:0] error_group;
-  logic [1:0][GROUP_BITS-1:0] error_next;
+  logic [1:0][GROUP_BITS-1:0] error_stepped;
   logic                       error_ones;                // low group all ones
 
-  assign error_next[0] = error_group[0] + GROUP_BITS'(framing_error);
-  assign error_next[1] = error_group[1] + GROUP_BITS'(framing_error & error_ones);
+  assign error_stepped[0] = error_group[0] + 1'b1;
+  assign error_stepped[1] = error_ones ? error_group[1] + 1'b1 : error_group[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_group <= '0;
       error_ones <= 1'b0;
+    end else if (framing_error) begin
+      error_group <= error_stepped;
+      error_ones <= &error_stepped[0];
     end else begin
-      error_group <= error_next;
-      error_ones <= &error_next[0];
+      error_ones <= &error_group[0];
     end
   end
 
