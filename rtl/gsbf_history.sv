@@ -15,9 +15,11 @@ module gsbf_history
   logic [TILE_ELEMENTS-1:0][HISTORY_DEPTH-1:0][ELEMENT_BITS-1:0] samples;  // [element][tap]
 
   // WRITE PORT
+  // The gate is open during reset, so that the history is cleared on a clock edge even where
+  // the reset was low from power-up and never fell.
   gsbf_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_valid),
+    .enable      (write_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );

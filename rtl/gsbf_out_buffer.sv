@@ -348,7 +348,7 @@ module gsbf_out_buffer
 
   gsbf_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load | ~rst_n),                  // open during reset
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

@@ -129,9 +129,10 @@ module gsbf_pointing
     assign staged_word = staged_words[beam*WEIGHT_BITS +: WEIGHT_BITS];
     assign rate = active_word[beam][ACTIVE_BITS-1 -: RATE_BITS];
 
+    // Open during reset, as the history's gate is
     gsbf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (active_load),
+      .enable      (active_load | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (active_clock)
     );
