@@ -64,8 +64,9 @@ TILE_STRAP_PITCH := 75.6
 # allowance, since unit bands at 0.61 under a target of 0.62 diverged (GPL-0305). The history
 # band is held lower by a partial blockage that leaves 0.52 / 0.66 of its sites open. At the
 # taller outline a target of 0.70 diverged late in the routability passes (GPL-0305) at
-# aspects 2.30, 2.33 and 2.36, though not at 2.24, and 0.66 converged at 2.30.
-TILE_PLACE_DENSITY := 0.66
+# aspects 2.30, 2.33 and 2.36, though not at 2.24, and 0.66 converged at 2.30. With the history
+# gate open during reset (one more OR gate) 0.66 diverged as well, and 0.65 and 0.67 converged.
+TILE_PLACE_DENSITY := 0.65
 # The tall tile's history band is 639 um wide instead of 685 um, and at a spread of 1.35 five
 # of its GCells rose above 90% after global routing (worst 93.5%, then 90.6% at four threads
 # with the final port buffers); 1.45 gives the band 7% more height, as the width lost, and
