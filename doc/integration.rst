@@ -6,10 +6,11 @@ takes the 2-bit samples of one 8 x 8 array tile on its south edge, streams 16 be
 east edge and is loaded over AHB-Lite on its west edge. Its behaviour at the ports is given in
 the Gingersnap-BF interface note.
 
-Every figure below is from core run 11, the last routed core, whose final database was signed
-off at 62d21b9 (``SIGNOFF OPEN``, see Open items). The tile inside it is the one that signed off
-at 5775a32. A new core run replaces these figures, and the pin and clock tables are then read
-again from its database.
+The outline, the macros inside and the signal and supply pins are read from core run 14, which
+is built on the tall tile. Every other figure is from core run 11, whose final database was
+signed off at 62d21b9 (``SIGNOFF OPEN``, see Open items), with the tile that signed off at
+5775a32. A new core run replaces these figures, and the pin and clock tables are then read again
+from its database.
 
 We hand over these files from ``make core``:
 
@@ -32,42 +33,42 @@ We hand over these files from ``make core``:
 Outline
 -------
 
-The macro is a rectangle of 3,454.08 x 1,878.66 um with its origin at the lower left corner
+The macro is a rectangle of 3,264 x 1,976.94 um with its origin at the lower left corner
 (LEF class ``BLOCK``, no symmetry). Its rows start 7.68 um inside the west and east edges and
 7.56 um inside the south and north edges. Inside, the four tiles stand in one row, the weight
 SRAMs in a row along the north edge and the output SRAMs in two columns at the east edge.
 
-.. list-table:: Macros inside, run 11
+.. list-table:: Macros inside, run 14
    :header-rows: 1
 
    * - instances
      - x (um)
      - y (um)
      - orientation
-   * - ``u_tile0`` to ``u_tile3``, 700.80 x 1,387.26 um each
-     - 37.92 to 2,930.40, 29.76 apart
-     - 49.14 to 1,436.40
+   * - ``u_tile0`` to ``u_tile3``, 654.72 x 1,485.54 um each
+     - 37.92 to 2,746.08, 29.76 apart
+     - 49.14 to 1,534.68
      - R0
-   * - weight SRAMs 0 to 3
-     - 128.16 to 3,326.08
-     - 1,750.14 to 1,868.92
+   * - weight SRAMs 0 to 3, 784.48 x 118.78 um each
+     - 33.12 to 3,231.04, 20.00 apart
+     - 1,848.42 to 1,967.20
      - R0, pins facing south
-   * - output SRAMs, bank 0
-     - 3,028.32 to 3,147.10
-     - 18.90 to 1,604.74
-     - R90
-   * - output SRAMs, bank 1
-     - 3,317.28 to 3,436.06
-     - 18.90 to 1,604.74
-     - MXR90
+   * - output SRAMs, bank 0, 118.78 x 784.48 um each
+     - 2,838.24 to 2,957.02
+     - 18.90 to 1,604.74, 16.88 apart
+     - R90, pins facing east
+   * - output SRAMs, bank 1, 118.78 x 784.48 um each
+     - 3,127.20 to 3,245.98
+     - 18.90 to 1,604.74, 16.88 apart
+     - MXR90, pins facing west
 
 Signal pins
 -----------
 
 Every signal pin is on the outline. The south edge has Metal2 pins of 0.2 x 0.8 um, and the east
 and west edges Metal3 pins of 0.8 x 0.2 um. The north edge has supply pins only. Positions are the
-pin centres along the edge (x on the south edge, y on the east and west edges), read from run 11's
-``6_final.odb``. The LEF has the rectangle of every bit.
+pin centres along the edge (x on the south edge, y on the east and west edges), read from run 14's
+``3_place.odb``. The LEF has the rectangle of every bit.
 
 .. list-table:: West edge, Metal3 at x = 0
    :header-rows: 1
@@ -80,107 +81,107 @@ pin centres along the edge (x on the south edge, y on the east and west edges), 
    * - ``ahb_haddr[15:0]``
      - in
      - 16
-     - 646.38 to 671.58
+     - 695.52 to 720.72
      - 1.68
    * - ``ahb_hburst[2:0]``
      - in
      - 3
-     - 673.26 to 676.62
+     - 722.40 to 725.76
      - 1.68
    * - ``ahb_hprot[3:0]``
      - in
      - 4
-     - 678.30 to 683.34
+     - 727.44 to 732.48
      - 1.68
    * - ``ahb_hrdata[31:0]``
      - out
      - 32
-     - 685.02 to 737.10
+     - 734.16 to 786.24
      - 1.68
    * - ``ahb_hready``
      - in
      - 1
-     - 738.78
+     - 787.92
      -
    * - ``ahb_hreadyout``
      - out
      - 1
-     - 740.46
+     - 789.60
      -
    * - ``ahb_hresp``
      - out
      - 1
-     - 742.14
+     - 791.28
      -
    * - ``ahb_hsel``
      - in
      - 1
-     - 743.82
+     - 792.96
      -
    * - ``ahb_hsize[2:0]``
      - in
      - 3
-     - 745.50 to 748.86
+     - 794.64 to 798.00
      - 1.68
    * - ``ahb_htrans[1:0]``
      - in
      - 2
-     - 750.54 to 752.22
+     - 799.68 to 801.36
      - 1.68
    * - ``ahb_hwdata[31:0]``
      - in
      - 32
-     - 753.90 to 805.98
+     - 803.04 to 855.12
      - 1.68
    * - ``ahb_hwrite``
      - in
      - 1
-     - 807.66
+     - 856.80
      -
    * - ``hclk``
      - in
      - 1
-     - 809.34
+     - 858.48
      -
    * - ``hresetn``
      - in
      - 1
-     - 811.02
+     - 860.16
      -
    * - ``clk``
      - in
      - 1
-     - 812.70
+     - 861.84
      -
    * - ``rst_n``
      - in
      - 1
-     - 814.38
+     - 863.52
      -
    * - ``test_mode``
      - in
      - 1
-     - 816.06
+     - 865.20
      -
    * - ``scan_en``
      - in
      - 1
-     - 817.74
+     - 866.88
      -
    * - ``scan_in[5:0]``
      - in
      - 6
-     - 819.42 to 827.82
+     - 868.56 to 876.96
      - 1.68
    * - ``scan_out[5:0]``
      - out
      - 6
-     - 829.50 to 837.90
+     - 878.64 to 887.04
      - 1.68
 
 Buses on the west edge run upward from bit 0. Bus order on the east edge is the same.
 
-.. list-table:: East edge, Metal3 at x = 3,454.08 um
+.. list-table:: East edge, Metal3 at x = 3,264 um
    :header-rows: 1
 
    * - ports
@@ -192,7 +193,7 @@ Buses on the west edge run upward from bit 0. Bus order on the east edge is the 
      - out
      - 64
      - 32.76 to 794.64
-     - 5.46 at least
+     - 10.92 at least
    * - ``bo_valid``
      - out
      - 1
@@ -233,29 +234,29 @@ south, and keeps clear of the heights of the SRAMs' supply pins, so the pitch va
    * - ``smp_data[127:0]``
      - in
      - 128
-     - 428.64 to 2,550.24
-     - 10.08 at least
+     - 404.64 to 2,388.96
+     - 9.60 at least
    * - ``smp_valid``
      - in
      - 1
-     - 1,148.64
+     - 1,079.52
      -
    * - ``smp_first``
      - in
      - 1
-     - 1,150.56
+     - 1,081.44
      -
 
 A ``smp_data`` bit carries one element's code bit for two tiles, and stands midway between their
-feed pins. The bits of elements x = 0 to 3 lie between x = 428.64 and 1,089.12 um, midway between
-``u_tile0`` and ``u_tile1``, and those of x = 4 to 7 between 1,889.76 and 2,550.24 um, midway
+feed pins. The bits of elements x = 0 to 3 lie between x = 404.64 and 1,020.00 um, midway between
+``u_tile0`` and ``u_tile1``, and those of x = 4 to 7 between 1,773.60 and 2,388.96 um, midway
 between ``u_tile2`` and ``u_tile3``. The bits are therefore not in order along the edge, and the
 chip routes them by the LEF.
 
 Clocks
 ------
 
-``clk`` and ``hclk`` enter on the west edge on Metal3, at y = 812.70 um and 809.34 um, in the
+``clk`` and ``hclk`` enter on the west edge on Metal3, at y = 861.84 um and 858.48 um, in the
 middle of the west pin group. ``clk`` drives a trunk of buffer chains that joins the core's
 region taps, the four tiles' clock pins and the eight SRAMs. ``hclk`` drives only the AHB slave's
 92 flops in the west band. The two clocks are asynchronous.
@@ -407,7 +408,7 @@ Supplies
 The grid is level TopMetal2 straps 4.8 um wide and upright TopMetal1 straps 3.2 um wide over the
 whole macro, and each strap that reaches the outline ends in a pin 10 um long.
 
-.. list-table:: Supply pins, run 11
+.. list-table:: Supply pins, run 14
    :header-rows: 1
 
    * - net
@@ -418,25 +419,25 @@ whole macro, and each strap that reaches the outline ends in a pin 10 um long.
    * - ``VSS``
      - west and east
      - TopMetal2
-     - 37
-     - y = 20.16 to 1,834.56, every 50.4
+     - 39
+     - y = 20.16 to 1,935.36, every 50.4
    * - ``VDD``
      - west and east
      - TopMetal2
-     - 37
-     - y = 45.36 to 1,859.76, every 50.4
+     - 39
+     - y = 45.36 to 1,960.56, every 50.4
    * - ``VSS``
      - north, south
      - TopMetal1
-     - 46, 42
-     - x = 26.58 to 3,428.58, every 75.6
+     - 43, 40
+     - x = 26.58 to 3,201.78, every 75.6
    * - ``VDD``
      - north, south
      - TopMetal1
-     - 45, 42
-     - x = 64.38 to 3,390.78, every 75.6
+     - 43, 39
+     - x = 64.38 to 3,239.58, every 75.6
 
-The south edge lacks the TopMetal1 straps over the output SRAM columns (three of ``VDD`` and four
+The south edge lacks the TopMetal1 straps over the output SRAM columns (four of ``VDD`` and three
 of ``VSS``), whose own straps stop at the SRAMs.
 
 The chip's grid must join every TopMetal2 strap end on both the west and the east edge. Sign-off
@@ -483,7 +484,7 @@ The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5
 side by side for more than 50 um, in straps and rings too. Inside the macro every TopMetal2 line
 is 4.8 um wide, so the rule does not arise there (``make check-tm2`` on run 11's GDS). At the edge:
 
-- The outermost level straps lie 17.76 um inside the south edge (``VSS``) and 16.50 um inside the
+- The outermost level straps lie 17.76 um inside the south edge (``VSS``) and 13.98 um inside the
   north edge (``VDD``), so a chip line of any width outside the outline clears them.
 - On the west and east edges the straps cross the outline, so a chip line along those edges runs
   beside each strap end for only 4.8 um, and it may join them.
@@ -504,7 +505,7 @@ The abstract has no halo. The macro's own cells stay 7.68 um inside the west and
 
 The chip needs no keep-out for the macro beyond the room that its router needs to reach the
 pins. The densest group is the west edge, 115 pins on Metal3 at a pitch of 1.68 um between
-y = 646 and 838 um.
+y = 696 and 887 um.
 
 The abstract has no antenna areas on its pins, so the chip's router cannot see the gates behind
 the macro's inputs. We put a diode (``sg13g2_antennanp``) beside each input of the tiles in the

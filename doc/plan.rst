@@ -310,15 +310,19 @@ tenth of the band's Metal3 tracks free, which holds every GCell of the band unde
 routing.
 
 The core places the four tiles in one row, west to east ``u_tile0`` to ``u_tile3``, with channels
-of 29.76 um. With the tile at 700.80 um the row and the output SRAM columns need more than
-3.25 mm, so the four weight SRAMs sit in one row on the north edge, pins facing south onto the
+of 29.76 um. The tile is the tall outline of 654.72 x 1,485.54 um (aspect 2.30, see Outline
+attempts), and the row with the output SRAM columns is still over 3 mm wide, so the four weight
+SRAMs sit in one row on the north edge, pins facing south onto the
 pointing logic. The output SRAMs are rotated by 90 degrees in two columns at the east edge, facing
 each other across a 150 um channel that holds the read registers and carries the SRAMs' write
 and read data along its length. The south band holds the beat registers under the sample pins,
 and the west band the AHB slave, the registers and the synchronizers. The north band is
 305.92 um, which the broadcast, the pointing logic and the weight SRAMs' pin rows need, and its
 lowest 100 um above the tiles is held sparse in global placement for the broadcast's wires. The die
-is 3,454.08 x 1,878.66 um.
+is 3,264 x 1,976.94 um (aspect 1.65). Registers that take one input from far off and feed a
+place of their own are held beside that input while global placement runs: the partial sums'
+capture registers in the combine band level with their tile pins, and the AHB half-word
+registers beside their weight SRAM (BU-6).
 
 Core utilization is the core's own standard-cell area over the core area left after the tile
 footprints, the tile channels, the SRAM footprints and their halos. At this outline that free area
@@ -338,8 +342,10 @@ makes a tree below a tap buffer in each, and a trunk of buffer chains through th
 the taps to the port. The chains are padded until the taps' mean arrivals agree, a tile's
 counting its view's insertion delay and a gate group's the registers behind the gates, and the
 output register's clock gate is clocked 0.3 ns late for ``bo_ready``. The SRAMs are hung on the
-register tree through a buffer each. The weight SRAMs take the input of the nearest register leaf,
-and the output SRAMs the net that feeds the output register's clock gate.
+register tree through a buffer each. The weight SRAMs are clocked two buffer levels above the
+nearest register leaf, ahead of the gated registers that take their reads, and the output SRAMs
+from the net that feeds the output register's clock gate. A sink more than 300 um (``clk``) or
+150 um (``hclk``) from its leaf gets a buffer halfway, for the clock-pin slew limit.
 
 Power grid. The tile has Metal1 rails and vertical Metal4 straps, which carry its VDD and VSS pins.
 The core has TopMetal2 horizontal and TopMetal1 vertical straps over the whole core, Metal5
@@ -370,7 +376,17 @@ RTL freeze
 ----------
 
 The RTL is frozen from the first full pass on. Later RTL changes need a reason from a report, a
-review finding or a failing test. The pass called for no RTL change. The tile signs off as it
+review finding or a failing test. The first pass called for no RTL change. Core run 14's global
+route then found its worst paths from the beat register at the sample pins into the framing-error
+and sample counts, whose flag entered at the bottom of a 16-bit increment. The three counts with a
+late flag (sample count, framing errors, dropped frames) now form their stepped value from their
+own registers, and the flag only selects it. The change keeps every register and cycle, was
+proven equal to the frozen modules, and took the core's global-route setup from -1.283 to
+-0.440 ns (``runs/core_route.rst``, RTL change after the freeze). A second change came from
+the gate-level bench, which failed from one random start in three: the clock gates of the
+history, the active pointing words and the output register are open during reset, so that their
+asynchronously reset flops are cleared on a clock edge even when the reset never fell in
+simulation (``runs/core_route.rst``, Gate-level bench from a random start). The tile signs off as it
 is. The core's worst paths after routing are set by its clock tree, not by logic depth: the
 worst setup path of the placed core (sample beat to the phase accumulators) had 0.82 ns of skew
 against it and would have met timing without it, and the routed core's setup, hold and port-skew

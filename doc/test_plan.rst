@@ -176,7 +176,8 @@ The bench catches 30 of 30 drawn mutants at each level. In control logic it catc
 the core and 3 of 4 in the tile, whose draw finds only four that are not equivalent. Line and
 branch coverage are 100% at both levels. The one survivor at each level, listed below, cannot be
 caught by stimulus that the interface note allows. Sign-off runs mutants only on benches of the
-same top, so a unit bench would not count either. Mutant numbers are those of the current draw.
+same top, so a unit bench would not count either. Mutant numbers are those of the current draw,
+which the count and clock-gate changes after the freeze renumbered (they were 109 and 91).
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +186,7 @@ same top, so a unit bench would not count either. Mutant numbers are those of th
    * - mutant
      - change
      - why no legal stimulus shows it
-   * - core 109
+   * - core 110
      - ``gsbf_ahb_slave.sv`` line 89: a refused transfer also loads ``request_address`` and
        ``request_write``
      - The core copies these registers only when it accepts a request. The slave raises a request
@@ -199,7 +200,7 @@ same top, so a unit bench would not count either. Mutant numbers are those of th
        request of a write to ``SHIFT``, and a byte write to ``CTRL`` right after it made the core
        write the cut write's data into ``CTRL``. With ``hclk`` at 20 ns the same sequence changes
        nothing.
-   * - tile 91
+   * - tile 95
      - ``gsbf_tile.sv`` line 27: ``feed_valid`` is not reset
      - It changes no output under any stimulus. A ``feed_valid`` left high across a reset enables
        one history write at the first edge after it, but that write shifts the reset value of

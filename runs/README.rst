@@ -296,3 +296,70 @@ of each run is in the file named in the last column.
      - 0 (router and sign-off deck)
      - 659,663 routed
      - ``core_route.rst``
+   * - tile
+     - tall tile (aspect 2.30), first run, four threads
+     - f621bdf
+     - GDS, full sign-off (SIGNOFF OPEN: slack, electrical)
+     - -0.887 (sign-off)
+     -
+     - +0.053 (sign-off)
+     - 0, history worst 93.5%
+     - 0
+     -
+     - ``tile_route.rst``
+   * - tile
+     - tall tile, second run: wide inputs on buf_4, weak cells out of the final repair, history
+       spread 1.45
+     - 32d5d93, spread 1.45 then uncommitted
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +0.101 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0, history worst 88.9%
+     - 0
+     - 534,237 routed
+     - ``tile_route.rst``
+   * - core
+     - run 13, tall tile, capture registers held, channel repeaters, reset tree
+     - 40f00ee
+     - GDS and views; sign-off cut off before its verdict
+     - -0.439 (sign-off, partial)
+     -
+     - +0.013 (sign-off, partial)
+     - 0
+     - 0 (router)
+     -
+     - ``core_route.rst``
+   * - core
+     - run 14 trials a to e (half words held, SRAM clock lift, far-sink reach)
+     - 24ccd71 to 780f452, make overrides
+     - global route; d and e overflowed and were stopped
+     - -0.718 (c, global route)
+     - -74.0 (c)
+     - -0.018 (c, slow)
+     - 0 (a to c)
+     - not routed
+     - 649,628 at global route (c)
+     - ``core_route.rst``
+   * - core
+     - run 14, trial c's settings, frozen RTL
+     - d3262c0
+     - global route, then stopped in detailed routing
+     - -1.283 (global route)
+     - -17.3
+     - -0.156 (fast, global route)
+     - 0
+     - not routed
+     - 650,292 at global route
+     - ``core_route.rst``
+   * - core
+     - trials of the count RTL change: sample count alone, then with the dropped-frame count
+     - 3edbc61 (second)
+     - global route
+     - -0.561, -0.440 (global route)
+     - -4.9, -33.0
+     - -0.128 (slow), -0.170 (fast)
+     - 0
+     - not routed
+     - 643,292 at global route (first)
+     - ``core_route.rst``

@@ -638,3 +638,139 @@ SRAM: the read leaves about 1 ns, and the 64 half-word registers of SRAM 3 were 
 to 1,709 um, between 740 and 1,820 um west of the SRAM's pins (x 2,447 to 3,231 um), drawn
 toward the merge in the west band. The next run holds them beside their SRAM, as the capture
 registers are held. The partial sums, the reset and the AHB clock, run 11's misses, are no longer among the worst.
+
+Run 14: trials at global route
+------------------------------
+
+The machine that held run 13's build was replaced before its sign-off ended, so run 14 starts
+from the committed files on the tall tile's second run (``runs/tile_route.rst``). Each trial
+below ran from global placement (or from the tree) to global route at eight threads, and was
+judged there; the first two and the last two share ``build/gsbf_core``, the third ran in a
+folder of its own.
+
+- Half words. The 128 AHB half-word registers are held beside their SRAM's pins during global
+  placement (``anchors::hold_sram_reads``), against run 13's 740 to 1,820 um.
+- SRAM clock. The first trial showed the read's other half: weight SRAM 3 was clocked at
+  4.287 ns and its half-word registers, behind their clock gate, at 3.584 ns, so the 5.45 ns
+  clock-to-output left -0.600 ns. Each weight SRAM is now clocked ``CORE_SRAM_CLOCK_LIFT``
+  buffer levels above its nearest leaf.
+- Far clock sinks. The split of far sinks from their leaves, added for run 13's 201.6 ps pin,
+  split 89 ``clk`` sinks at a reach of 150 um and 18 at 300 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - settings
+     - slow setup, TNS at global route
+     - hold, slow / fast
+     - worst paths
+   * - a
+     - half words held, reach 150, no lift
+     - -0.951 ns, -121.8 ns
+     - -0.285 / -0.239 ns
+     - beat pairing to the framing-error count (-0.951), SRAM 3 to a half word (-0.600)
+   * - b
+     - as a, lift 2
+     - -0.912 ns, -115.4 ns
+     - -0.023 ns
+     - beat pairing to the sample count (-0.912), SRAM 1 to a staged word (-0.592)
+   * - c
+     - as b, reach 300
+     - -0.718 ns, -74.0 ns
+     - -0.018 ns
+     - beat pairing to the framing-error count (-0.718), SRAM 1 to a staged word (-0.452)
+   * - d
+     - as b with the 1,024 staged-word registers held too, lift 3
+     - overflow: stopped in the router's extra iterations
+     -
+     - four times the A_DOUT wires leave each pin row
+   * - e
+     - as c with the 83 sample-in counter registers held at ``smp_first``, lift 3
+     - -1.036 ns after the tree; overflow at global route, stopped
+     -
+     - the increments' cells legalized apart at the crowded south edge (7 ns of logic)
+
+None of the trials changed the floorplan: no overflow at the SRAMs in a, b and c, and the worst
+A_DOUT load was 28.8 to 51.8 fF. Trial c's settings were adopted and committed (``CORE_CTS_CLK_REACH``
+300, ``CORE_SRAM_CLOCK_LIFT`` 2); run 14 proper is the layout that ``make signoff`` began from them
+at d3262c0 (trial c itself ran an earlier form of the half-word hold, which put every register of
+one x in one spot).
+
+The worst path left is the beat pairing's first-beat register, beside the sample pins on the
+south edge, into the 32-bit framing-error count and the 48-bit sample count, which their readers
+draw 1.7 mm north: about 1.3 ns of repeated wire, two 16-bit increments and 0.4 to 0.6 ns of clock
+skew against the path. Holding the counters south (trial e) moved the problem rather than
+removing it.
+
+Run 14 at global route (``make signoff`` at d3262c0)::
+
+    slow setup wns -1.283 ns  tns -17.269 ns
+    slow hold wns -0.007 ns  tns -0.007 ns
+    fast hold wns -0.156 ns  tns -5.195 ns
+    A_DOUT loads: 512 nets, worst 52.8 fF (sram_dout_409), 0 over 64 fF
+
+Every one of its worst paths ran from ``u_sample_in.beat_first_reg`` into the framing-error count
+(``error_ones_reg`` at -1.283 ns: launch clock 4.341 ns, capture 3.674 ns, four ``buf_8``
+repeaters, then the increment). Run 14 was stopped in detailed routing for the RTL change below.
+
+RTL change after the freeze
+---------------------------
+
+The three counts that advance on a late flag (the sample count on the slot issue, the framing
+errors on a framing error and the dropped frames on a drop) formed ``count + flag``, so the flag
+entered at the bottom of a 16-bit increment and of the 16 and 32-bit all-ones terms behind it.
+They now form the stepped value and its all-ones flags from their own registers, and the flag only
+selects between the stepped and the held value. The registers, their names and every cycle of
+the counts are unchanged. Yosys's ``equiv_make``, ``equiv_simple -seq 5`` and ``equiv_induct``
+proved the new ``gsbf_sample_in`` (1,244 equivalence cells) and ``gsbf_out_buffer`` (1,544) equal to
+the frozen ones, and the proof failed on a copy with one all-ones flag taken from the wrong term.
+The core bench (16 of 16), the count unit bench, coverage (100% lines and branches) and mutants
+(survivor 109 as before) pass on the new RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - run 14, frozen RTL
+     - trial of the sample-in change alone
+   * - slow setup, TNS
+     - -1.283 ns, -17.3 ns
+     - -0.561 ns, -4.9 ns
+   * - worst path
+     - beat register to the framing-error count
+     - ``u_combine.slot_shift[19]_reg`` to ``beam_bytes[13]`` (-0.561), ``bo_ready`` to an output
+       SRAM (-0.302)
+   * - hold, slow
+     - -0.007 ns
+     - -0.128 ns
+
+Gate-level bench from a random start
+------------------------------------
+
+Run 13's sign-off failed 8 of its 12 gate-level runs on the final netlist from one of its three
+random starts, while the synthesized netlist passed from all of them. The same failure came back
+on run 15's trial netlist after global route (``seed1``) and after placement, but not on the
+netlist after global placement. Sign-off's gate-level bench was rerun on each stage's netlist to
+find this, through a configuration copy in ``build/`` that named that netlist as the synthesized
+one. The passing and failing stages are structurally equal: tracing every input pin of every
+non-buffer cell back through buffers gave the same source on both, pin swaps aside. The RTL bench
+built with sign-off's own command and run with Verilator's random start
+(``+verilator+rand+reset+2 +verilator+seed+N``) then failed the ``stream`` test from 3 of 24
+starts (5, 19 and 21), so the cause was in the RTL, and the netlists only drew other random values.
+
+Waveforms of start 5 against start 1 showed the same pointing, weights and broadcast, and history
+read data that differed in beam units 1 to 7 at the first slots, while unit 0 (tap 0) matched::
+
+    start 1: core_rst_n 0 at 0 ns, 1 at 3.571 ns, 0 at 10.713 ns, 1 at 246.399 ns
+    start 5: core_rst_n 0 at 0 ns,                                1 at 246.399 ns
+
+The history's samples are reset asynchronously but clocked only through their write gate, which
+is closed during reset. Where the reset synchronizer's random start gave 0 from the first edge,
+the reset never fell, so simulation never ran the reset branch, and the history kept its random
+start until eight samples had passed. Silicon would clear the flops, since the reset acts on its
+level, but every simulator needs an edge. The output register and the active pointing words have
+the same structure. Each of the three clock gates is now open while ``rst_n`` is low
+(``write_valid | ~rst_n`` and likewise), which costs one gate input each and changes nothing out of
+reset. The RTL bench then passed all 12 runs from 8 random starts each, and ``stream``,
+``datapath`` and ``workload`` from 16 each (144 runs, none failing).
