@@ -14,16 +14,16 @@ gsbf_core,synth_cells,15734
 gsbf_core,timed_endpoints,28803
 gsbf_core,wire_length_um,5.0946e+06
 gsbf_tile,bench_beams_per_cycle,8
-gsbf_tile,cell_area_um2,534237
+gsbf_tile,cell_area_um2,534497
 gsbf_tile,core_area_um2,940128
 gsbf_tile,die_area_um2,972613
-gsbf_tile,excepted_endpoints,1920
+gsbf_tile,excepted_endpoints,1888
 gsbf_tile,exceptions,6
-gsbf_tile,hold_slack_ns,0.029644
+gsbf_tile,hold_slack_ns,0.044061
 gsbf_tile,max_delays_ns,7.142
 gsbf_tile,period_ns,7.142
-gsbf_tile,power_mw,42.5963
-gsbf_tile,setup_slack_ns,0.10068
-gsbf_tile,synth_cells,36292
-gsbf_tile,timed_endpoints,19468
-gsbf_tile,wire_length_um,2.10394e+06
+gsbf_tile,power_mw,42.964
+gsbf_tile,setup_slack_ns,0.071259
+gsbf_tile,synth_cells,36279
+gsbf_tile,timed_endpoints,19452
+gsbf_tile,wire_length_um,2.15337e+06

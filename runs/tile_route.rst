@@ -283,6 +283,51 @@ figures, from ``report.json``:
    * - power (bench workload)
      - 42.6 mW
 
+The tall tile, third run
+------------------------
+
+The history's clock gate is open during reset since fa0f639 (``runs/core_route.rst``, Gate-level
+bench from a random start), which adds one gate input to the tile. With it, global placement at
+the target of 0.66 diverged (GPL-0305). Targets of 0.65 and 0.67 both converged, and both kept the
+history region under the bar after global routing (87.1% worst at each). 0.65 was kept, since it
+was the one already running on toward routing, although 0.67 read better at global route (+0.026
+against -0.118 ns on one broadcast input). The final stage's repair closed the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - slow setup after global route / final stage
+     - +0.059 / +0.032 ns
+     - -0.118 / +0.063 ns
+   * - history region after global route
+     - worst 88.9%
+     - worst 87.1%
+   * - sign-off setup, slow, func / shift
+     - +0.101 / +0.123 ns
+     - +0.071 / +0.112 ns
+   * - sign-off hold, fast
+     - +0.030 ns
+     - +0.044 ns
+   * - static IR drop
+     - 0.165%
+     - 0.150% (1.80 mV)
+   * - clock skew, port skew, clock-pin slew
+     - 0.373 ns, 0.270 ns, 62.9 ps
+     - 0.358 ns, 0.278 ns, 66.0 ps
+   * - register clock arrival, slow / typical / fast
+     - 1.732 / 1.080 / 0.720 ns
+     - 1.726 / 1.077 / 0.718 ns
+   * - placed cells, cell area, routed utilization
+     - 41,645, 534,237 um2, 56.8%
+     - 41,634, 534,497 um2, 56.9%
+
+``signoff run signoff/gsbf_tile.toml --record`` at 118892e gave ``SIGNOFF PASS gsbf_tile: 28 passed``,
+with the gate-level bench 24 of 24. The tile flow took 56 minutes this time, 37 of them in
+detailed routing, while the core's runs shared the machine.
+
 Not checked
 -----------
 
