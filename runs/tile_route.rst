@@ -325,7 +325,7 @@ against -0.118 ns on one broadcast input). The final stage's repair closed the g
      - 41,634, 534,497 um2, 56.9%
 
 ``signoff run signoff/gsbf_tile.toml --record`` at 118892e gave ``SIGNOFF PASS gsbf_tile: 28 passed``,
-with the gate-level bench 24 of 24. The tile flow took 56 minutes this time, 37 of them in
+with the gate-level bench 24 of 24. The tile flow took about an hour this time, 37 minutes of it in
 detailed routing, while the core's runs shared the machine.
 
 Not checked
