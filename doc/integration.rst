@@ -7,10 +7,11 @@ east edge and is loaded over AHB-Lite on its west edge. Its behaviour at the por
 the Gingersnap-BF interface note.
 
 The outline, the macros inside and the signal and supply pins are read from core run 14, which
-is built on the tall tile. Every other figure is from core run 11, whose final database was
-signed off at 62d21b9 (``SIGNOFF OPEN``, see Open items), with the tile that signed off at
-5775a32. A new core run replaces these figures, and the pin and clock tables are then read again
-from its database.
+is built on the tall tile. Run 16, the latest, uses the same floorplan settings and tile outline,
+and its DEF carries the same die, pins and macros as the trial run before it. The clock,
+port-budget, supply-share and scan figures further down are still run 11's, whose final database
+was signed off at 62d21b9 with the first tile (5775a32), and they must be read again from run 16
+before the chip's tree or budgets are set from them. Open items gives the current state.
 
 We hand over these files from ``make core``:
 
@@ -555,26 +556,24 @@ through the beam stream. Scan does not cover the SRAM arrays.
 Open items
 ----------
 
-The macro is not signed off. Run 11's sign-off ended ``SIGNOFF OPEN``, and these items stand in
+The macro is not signed off. Run 16's sign-off (26785cc) misses these items, which stand in
 ``signoff/pending``:
 
-- Setup at the slow corner misses by 0.630 ns on 90 endpoints, the partial sums of beam 1 from
-  the top of ``u_tile0`` to the four-way sum in the east column, and recovery by 0.132 ns on 17
-  endpoints (core reset to the pointing words). Both are inside the macro, so the views' port
-  arcs do not show them. The macro meets 140 MHz at the typical and fast corners only.
-- One clock pin has 173 ps of slew at the typical corner against 150 ps
-  (``u_ahb_reset.stages[1]_reg``).
-- Two pins on one long net with a tile diode have 2.57 ns of slew against 2.507 ns.
-- The die is 6,489,040 um2 against a goal of at most 6,040,000 um2, the core's utilization is
-  36.0% of its free area against 52%, and the aspect is 1.84 against 1.6. The outline above
-  carries all three.
-- Global routing overflowed in 5 GCells on Metal4, none near an SRAM, and the detailed route
-  ended with no violation.
+- Setup at the slow corner misses by 0.345 ns on 69 endpoints: the pointing's phase accumulators
+  and broadcast registers behind the slot issue, the output buffer's read registers and the
+  output SRAMs' enables behind ``bo_ready``, and weight SRAM 1's reads into its AHB half words
+  and staged words. All are inside the macro. The macro meets 140 MHz at the typical and fast
+  corners only.
+- The output registers sit 0.534 ns after the mean clock arrival at the slow corner, against
+  0.5 ns, because the tree clocks them 0.3 ns late for ``bo_ready``.
+- One net breaks the antenna rule (ratio 236.77 against 200, a staged-word register's input).
+- The die is 6,452,732 um2 against a goal of at most 6,040,000 um2, and the core's utilization is
+  36.8% of its free area against 52%. The aspect of 1.65 meets the target.
 
-Flat timing across both levels (``make check-flat-timing`` on run 11's sign-off netlists) also
-shows a hold miss of 0.018 ns at the fast corner, from ``u_tile1`` into a partial-sum register,
-which the macro's own sign-off does not see. The chip's flat timing will show it too.
+Flat timing across both levels (``make check-flat-timing`` on run 16's sign-off netlists) meets
+hold at every corner and mode, with +0.022 ns at the fast corner, so the boundary margin that run
+11 lacked is there now.
 
-The stricter antenna deck passes on both GDS with no ratio above 220. The tile has none above
-200, and run 11's core has 11 nets between 200 and 209.7, all at SRAM inputs or flop inputs that
-the router read just under 200 (``runs/antenna_strict.rst``).
+The stricter antenna deck passes on the tile's GDS with no ratio above 200. On run 16's core GDS
+it finds 9 nets above 200 and 4 above 220, the worst at 353.7 on Metal3 near the top edge of
+``u_tile1``, and these are open (``runs/antenna_strict.rst``).

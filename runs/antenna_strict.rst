@@ -190,3 +190,33 @@ Not checked
 - With the diode flag cleared, the deck's rules for protected nets (Ant.e, Ant.f) never fire.
   The strict ratio takes their place.
 - Both runs are on run 11's GDS. A new core run needs the check again.
+
+Tile third run and core run 16
+------------------------------
+
+The deck ran again on the tall tile's third run and on core run 16 (two threads each, side by
+side with other jobs). The tile has no net above the kit's limit. The core has nine nets above 200
+and four above 220, the worst at 353.7 on Metal3 at (1,216.0, 1,526.1) um, just inside the top edge of
+``u_tile1``; three of the four lie on Metal4 near x 2,390 to 2,402 um under the weight
+SRAMs. Sign-off's own antenna check reports one other net of run 16 (236.77 on Metal3, at a
+staged-word register). None of them was fixed in this session: they stand in the pending list
+with the sign-off item, and the check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - above 200
+     - above 220
+     - worst
+     - verdict
+   * - tile, third run
+     - 0
+     - 0
+     -
+     - ANTENNA PASS
+   * - core, run 16
+     - 9
+     - 4
+     - 353.7 (Ant.b, Metal3)
+     - ANTENNA FAIL

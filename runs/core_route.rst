@@ -774,3 +774,54 @@ the same structure. Each of the three clock gates is now open while ``rst_n`` is
 (``write_valid | ~rst_n`` and likewise), which costs one gate input each and changes nothing out of
 reset. The RTL bench then passed all 12 runs from 8 random starts each, and ``stream``,
 ``datapath`` and ``workload`` from 16 each (144 runs, none failing).
+
+Run 16: both RTL changes, to GDS
+--------------------------------
+
+Run 16 is the core on the tall tile's third run, with both RTL changes (fa0f639) and run 14's
+settings, built by ``make core`` (8 threads): placement 7 minutes, tree 2.5, global route 1.5,
+detailed route 31, the ECO 60, final, GDS and views 2. Detailed routing ended with 10 Metal3
+shorts at the tiles' partial-sum pins, which the ECO cleared as in run 13 (80 supply vias beside
+tile pins removed, 20 nets routed again). An earlier start of the ECO read the previous tile's
+Liberty, since the tile was still being routed, and was stopped and run again on the new tile's
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow setup, TNS / fast hold, flow's extraction
+     - run 13
+     - run 16
+   * - after the tree
+     - -0.213 ns / +0.037 ns (placement parasitics)
+     - -0.204 ns, -0.8 ns / +0.043 ns (placement parasitics)
+   * - global route
+     - -0.514 ns / -0.163 ns (slow hold)
+     - -0.416 ns, -7.1 ns / -0.125 ns
+   * - before the ECO
+     - -0.786 ns / -0.078 ns
+     - -0.471 ns, -10.7 ns / +0.006 ns
+   * - final
+     - -0.439 ns (sign-off) / -0.011 ns
+     - -0.345 ns, -7.3 ns / +0.034 ns
+   * - ECO cells added, changed, nets routed again
+     - 211, not recorded, 912
+     - 272, 1,003, 2,335
+   * - routing violations after the ECO
+     - 0
+     - 0
+
+Five endpoints fail in the final stage's report::
+
+    u_sample_in.held_reg -> u_pointing.accumulator[262]_reg   -0.345
+    u_sample_in.held_reg -> u_pointing.accumulator[261]_reg   -0.293
+    u_sample_in.held_reg -> u_pointing.accumulator[65]_reg    -0.258
+    bo_ready -> u_out_buffer.u_sram0_high.u_macro             -0.237
+    bo_ready -> u_out_buffer.u_sram1_low.u_macro              -0.237
+
+The slot issue is formed beside the sample pins on the south edge and steps the phase
+accumulators in the north band, 1.7 mm away, within its own cycle. ``bo_ready`` reaches the
+output SRAMs' enables through the drain logic with its port budget. Neither was changed in this
+session. A register on the slot issue beside the pointing logic would give the accumulators a
+cycle of their own. It is an RTL change whose effect on the accumulators' timing against the slot
+was not worked out.
