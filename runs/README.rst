@@ -363,3 +363,25 @@ of each run is in the file named in the last column.
      - not routed
      - 643,292 at global route (first)
      - ``core_route.rst``
+   * - tile
+     - tall tile, third run: history gate open during reset, placement target 0.65
+     - 118892e
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +0.071 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0, history worst 87.1%
+     - 0
+     - 534,497 routed
+     - ``tile_route.rst``
+   * - core
+     - run 16: both RTL changes, on the tile's third run
+     - 26785cc
+     - GDS, views, full sign-off (SIGNOFF FAIL: gatesim and antenna; open slack, clocks, goals)
+     - -0.345 (sign-off)
+     - -8.169
+     - +0.029 (shift, fast, sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - 647,846 at global route
+     - ``core_route.rst``

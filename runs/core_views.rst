@@ -193,6 +193,22 @@ The passes that are only shown give what the view cannot carry:
   the views must be written with the derates in and the core's instance then timed without
   derates.
 
+Run 16
+------
+
+``make handoff`` and ``make check-views`` ran again on core run 16's final database, with the
+tile of its third tall run. Every row of the ideal pass is within 50 ps but one, which fails the
+check by a picosecond::
+
+    slow ideal bo_* in setup    3.838   3.875   +37  +37  bo_ready
+    slow ideal bo_* in hold    -2.840  -2.890   -51  -51  bo_ready
+    fault: slow ideal bo_* in hold: view minus layout -51 ps
+    VIEW TIMING FAIL: 1 faults
+
+The view is 51 ps pessimistic on ``bo_ready``'s hold at the slow corner, where the path has
+2.84 ns of margin. It stands in the pending list (``core_views``). The fast corner's rows are
+within 12 ps.
+
 Not compared
 ------------
 

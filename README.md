@@ -7,70 +7,73 @@ the framer in frames of 256 samples. Weights and control are loaded over AHB-Lit
 two levels: `gsbf_tile`, a hardened partition placed four times, and `gsbf_core`, the macro with
 the four tiles, eight SRAMs and its own logic.
 
-<img src="runs/core_final.png" width="480" alt="routed gsbf_core, run 13: four tall tiles, weight SRAMs on the north edge, output SRAMs at the east edge, own cells coloured by unit">
+<img src="runs/core_final.png" width="480" alt="routed gsbf_core, run 16: four tall tiles, weight SRAMs on the north edge, output SRAMs at the east edge, own cells coloured by unit">
 
-The design is **not signed off**. Both levels were rebuilt in this pass around a taller tile
-(aspect 2.30), which brings the core's outline to 1.65:1. The core (run 13) is routed with no
-violation, has a GDS and hand-off views, and its sign-off at 40f00ee was cut off
-before its verdict, when the machine that held the build was replaced; the items it had
-finished are below. Its clock tree and fixes at the causes of run 11's misses took setup from -0.630 to
--0.439 ns (now only the weight SRAMs' reads into their AHB half words), recovery from -0.132 to
-+2.43 ns, and global-route overflow from 5 GCells to none. The tall tile routes clean but its
-sign-off at f621bdf is `SIGNOFF OPEN` on setup (-0.887 ns on its tied quadrant inputs) and five
-port-buffer loads, and its history region reaches 93.5% after global routing; the first tile
-(5775a32, `SIGNOFF PASS`) met all three, so these are regressions of the taller outline, listed
-with their causes in `signoff/pending` and `runs/tile_route.rst`. RTL freeze stands
-(`doc/plan.rst`, RTL freeze): no RTL changed in this pass. Release 1.0 has not been made.
+The design is **not signed off**. `gsbf_tile` signs off: its third run on the tall outline,
+with the RTL of fa0f639, gives `SIGNOFF PASS` (118892e). `gsbf_core` run 16 is routed with no
+violation and has its GDS and views, but its sign-off (26785cc) ends `SIGNOFF FAIL`. It misses
+setup by 0.345 ns on 69 endpoints (the slot issue into the pointing accumulators 1.7 mm away,
+`bo_ready` into the output SRAMs, and weight SRAM 1's reads), port-register skew by 34 ps and
+the antenna rule on one net, and its die stays above the area goal with 36.8% utilization. Of the
+project's own checks, the strict antenna deck finds 4 core nets above 220, the view check one row
+1 ps outside its 50 ps, and flat timing the core's own setup misses. These stand in
+`signoff/pending` with their causes. Two RTL
+changes were made after the freeze in this pass, each from a report: the counts form their
+stepped value from their own registers (proven equal to the frozen RTL), and three clock gates
+open during reset, which cured the gate-level bench's failure from a random start
+(`runs/core_route.rst`). Release 1.0 has not been made: the figures below come from the runs of
+this pass, not from one `make signoff` on a clean checkout.
 
 ## Targets and results
 
 Figures name the run and commit that produced them. "Estimate" marks a figure from placement or
-global-route parasitics. The tile's figures are from the tall tile's sign-off at f621bdf
-(`runs/tile_route.rst`), the core's from run 13 (`runs/core_route.rst`), whose sign-off ran at
-40f00ee; the first tile's and run 11's figures are in `runs/signoff.csv` and the run records.
+global-route parasitics. The tile's figures are from its third tall run, signed off at 118892e
+(`runs/tile_route.rst`), and the core's from run 16 (`runs/core_route.rst`), both built from the
+committed flow at fa0f639 and after with the RTL of fa0f639. Earlier runs' figures are in the run
+records.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| beams per cycle, steady state | 8.0 | 8.000 | core and tile sign-off bench, 40f00ee | met |
-| bench on both levels | pass | 12 of 12 runs pass | core sign-off, 40f00ee; `.ci/run` on a clean clone, 81eaca1 | met |
-| mutants caught, all / control | 85% / 70% | core 30/30, 19/20; tile 30/30, 3/4 | `.ci/run` on a clean clone, 81eaca1 | met |
-| line and branch coverage | 90% | 100% and 100%, both levels | `.ci/run` on a clean clone, 81eaca1 | met |
-| sample count across its carries (OP-4) | reads consistent | 96 read pairs around bits 16, 32 and the wrap | `tb/gsbf_count_tb.sv` in `.ci/run`, 81eaca1 | met |
-| latency, sample to output SRAM | at most 15 cycles, the same every slot | 12 cycles for all 264 slots | `make check-latency`, 1bcf0c7 | met |
-| no unknown control output after reset | none | none in 1,055 clk and 377 hclk cycles | `make check-xprop`, 1bcf0c7 | met |
-| scan chains flushed | every chain | tile 2 chains; core 6 chains, 17,587 flops | `make check-scan-tile`, `check-scan-core` on the final databases, 40f00ee | met |
-| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical | tall tile sign-off with `--record`, f621bdf | open |
-| tile setup / hold, slow and fast | met | -0.887 ns (108 endpoints, quadrant inputs) / +0.053 ns | tile sign-off, f621bdf | open |
-| tile load limits | within limits | 5 port input buffers over 300 fF, worst 326.1 fF | tile sign-off, f621bdf | open |
-| tile DRC, LVS, antennas, grid, gate-level bench | clean | clean, gatesim 24 of 24 | tile sign-off, f621bdf | met |
-| tile static IR drop | 1.0% (the tile's share of 3%) | 0.149% | tile sign-off, f621bdf | met |
-| tile clock skew at port registers | 0.3 ns | 0.275 ns | tile sign-off, f621bdf | met |
-| tile die area | at most 975,000 um2 | 972,613 um2 (654.72 x 1,485.54 um) | tile sign-off, f621bdf | met |
-| tile utilization | 54% | 54.1% placed, 56.7% routed | `make check-floorplan`; tile sign-off, f621bdf | met |
-| history-region congestion | no GCell above 90% after global routing | worst 93.5%, 5 GCells above 90% | `make congestion-tile`, tall tile | open |
-| core sign-off | SIGNOFF PASS | no verdict: the run was cut off; setup, clocks and gatesim had failed | core sign-off with `--record`, 40f00ee | open |
-| core setup, slow | met | -0.439 ns, 71 of 12,523 endpoints (weight SRAM reads into the AHB half words) | core sign-off, 40f00ee | open |
-| core hold, every mode and corner | met | +0.013 ns (shift, fast) | core sign-off, 40f00ee | met |
-| core recovery | met | +2.43 ns | core sign-off, 40f00ee | met |
-| core skew at port registers | 0.5 ns | within the limit | core sign-off, 40f00ee | met |
-| core clock-pin slew, typical | 150 ps | 201.6 ps on 1 of 4,783 pins (`u_regs.u_request_sync.first_stage_reg`) | core sign-off, 40f00ee | open |
-| core slew and load limits | within limits | within limits | core sign-off, 40f00ee | met |
-| core gate-level bench on the final netlist | pass | 8 of 12 runs fail from one random start (seed2); synthesized netlist passes | core sign-off, 40f00ee | open |
-| flat timing across both levels | met | not obtained: the run was cut off | `make check-flat-timing` on the sign-off runs' netlists and SPEF, 40f00ee | open |
-| core register clock insertion, slow | | not obtained: the run was cut off | `make check-clocks`, 40f00ee | see skew |
-| core DRC, LVS, equivalence, antennas, IR | pass | equivalence, LVS, IR, grid and routing passed; DRC not reached | core sign-off, 40f00ee | open |
-| core die area | at most 6,040,000 um2 | 6,452,732 um2 (3,264 x 1,976.94 um) | run 13 | open |
-| weight SRAM escape at core global route (BU-3) | no overflow, A_DOUT within 64 fF | no overflow at the SRAMs; worst A_DOUT 56.1 fF | core run 13, `make check-bu3`, 66a6b68 | met |
-| core global-route overflow | none | none | core run 13, 66a6b68 | met |
-| core utilization (own cells over free area) | 52% | 36.7% placed; band heights and two other arrangements overflowed (`runs/core_utilization.rst`) | core run 13, `make check-floorplan` | open |
-| outline aspect | near 1.6:1 (within 0.1) | 1.65 (3,264 x 1,976.94 um) | core run 13, `make check-floorplan` | met |
+| beams per cycle, steady state | 8.0 | 8.000 | tile sign-off bench, 118892e | met |
+| bench on both levels | pass | 16 of 16 items (core), 15 of 15 (tile) | `signoff run --only lock,design,bench,mutants,coverage` on both levels, fa0f639 | met |
+| mutants caught, all / control | 85% / 70% | core and tile pass, one survivor each (core 110, tile 95, `doc/test_plan.rst`) | same runs, fa0f639 | met |
+| line and branch coverage | 90% | 100% and 100%, both levels | same runs, fa0f639 | met |
+| sample count across its carries (OP-4) | reads consistent | 96 read pairs around bits 16, 32 and the wrap | `tb/gsbf_count_tb.sv`, fa0f639 | met |
+| RTL bench from random starts | every run passes | 144 of 144 (12 runs from 8 starts, three runs from 16) | RTL bench built by sign-off's command with Verilator's random start, fa0f639 | met |
+| latency, sample to output SRAM | at most 15 cycles, the same every slot | 12 cycles for every slot | `make check-latency`, fa0f639 | met |
+| no unknown control output after reset | none | none | `make check-xprop`, fa0f639 | met |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile sign-off with `--record`, 118892e | met |
+| tile setup / hold | met | +0.071 ns (slow, func) / +0.044 ns (fast) | tile sign-off, 118892e | met |
+| tile static IR drop | 1.0% (the tile's share of 3%) | 0.150% | tile sign-off, 118892e | met |
+| tile clock skew at port registers | 0.3 ns | 0.278 ns | tile sign-off, 118892e | met |
+| tile die area | at most 975,000 um2 | 972,613 um2 (654.72 x 1,485.54 um) | tile sign-off, 118892e | met |
+| tile utilization | 54% | 56.9% routed | tile sign-off, 118892e | met |
+| history-region congestion | no GCell above 90% after global routing | worst 87.1% | `make congestion-tile`, third tall run | met |
+| tile scan chains flushed | every chain | 2 chains, 1,600 and 1,601 flops | `make check-scan-tile`, third tall run | met |
+| tile strict antenna deck | no ratio above 220 | no net above the limit | `make check-antenna-strict` on the tile's GDS | met |
+| core sign-off | SIGNOFF PASS | SIGNOFF FAIL: failed gatesim and antenna, open slack, clocks and goals. The gatesim item failed only on a pending row left from run 13 (every gate-level run passed), and the antenna net had no row yet; both rows were corrected after the run and not run again in full | core sign-off with `--record`, 26785cc | open |
+| core setup, slow | met | -0.345 ns, 69 of 12,523 endpoints (slot issue into the pointing accumulators; `bo_ready` into the output SRAMs) | core sign-off, 26785cc | open |
+| core hold, every mode and corner | met | +0.029 ns (fast) | core sign-off, 26785cc | met |
+| core skew at port registers | 0.5 ns | 0.534 ns at the slow corner (output registers, clocked 0.3 ns late for `bo_ready`) | core sign-off, 26785cc | open |
+| core clock-pin slew, typical | 150 ps | 64.8 ps worst | core sign-off, 26785cc | met |
+| core slew and load limits | within limits | within limits | core sign-off, 26785cc | met |
+| core gate-level bench, synthesized and final netlists | every run from every start | all pass (24 runs) | core sign-off, 26785cc | met |
+| core equivalence, LVS, IR, grid, routing | pass | pass; static IR drop 1.29% (15.5 mV) against the core's 2.0% share | core sign-off, 26785cc | met |
+| core DRC | clean | clean (0) | core sign-off, 26785cc | met |
+| core antennas | within the rule | one net at 236.77 against 200 (`u_weight_mem.staged_words[269]_reg/D`) | core sign-off, 26785cc | open |
+| core scan chains flushed | every chain | 6 chains, 17,587 flops | `make check-scan-core` on run 16 | met |
+| flat timing across both levels | met | hold met at every corner and mode (+0.022 ns, fast); setup -0.389 ns at the slow corner (the core's own misses); the shift-mode fast session stopped early and was not looked into | `make check-flat-timing` on run 16's sign-off netlists and SPEF | open |
+| core register clock insertion, slow | | 0.87 to 4.64 ns (the flow's extraction; the minimum is the AHB clock); tile means within 0.30 ns of the core's | run 16's final stage; `make check-clocks` passes | see skew |
+| core views against layout, port paths | within 50 ps | within 50 ps but one row: slow, ideal clocks, `bo_*` inputs, hold, view 51 ps below the layout | `make check-views` on run 16 (`runs/core_views.rst`) | open |
+| core strict antenna deck | no ratio above 220 | 9 nets above 200, 4 above 220, worst 353.7 (Metal3 near the top edge of `u_tile1`) | `make check-antenna-strict` on run 16's GDS | open |
+| weight SRAM escape at core global route (BU-3) | no overflow, A_DOUT within 64 fF | no overflow at the SRAMs; worst A_DOUT 50.7 fF | `make check-bu3` on run 16 | met |
+| core global-route overflow | none | none | core run 16 | met |
+| core utilization (own cells over free area) | 52% | 36.8% placed; band heights and two other arrangements overflowed (`runs/core_utilization.rst`) | `make check-floorplan` on run 16 | open |
+| core own cells (planned 15,000) | estimate | 15,831 synthesized, 33,288 placed | core sign-off, 26785cc | near |
+| core die area | at most 6,040,000 um2 | 6,452,732 um2 (3,264 x 1,976.94 um) | core runs 13 to 16 | open |
+| outline aspect | near 1.6:1 (within 0.1) | 1.65 | core runs 13 to 16 | met |
 | channels between tiles | at most 30 um | 29.76 um | core runs | met |
-| strict antenna deck, both GDS | no ratio above 220 | not obtained on run 13 (run 11: none above 220) | `make check-antenna-strict` (`runs/antenna_strict.rst`) | open |
-| core views against layout, port paths | within 50 ps | not obtained on run 13 (run 11: 41 ps worst) | `make check-views` (`runs/core_views.rst`) | open |
-| tile cells (planned 18,000 at 8 beam units) | estimate | 36,292 synthesized, 41,600 placed | tile sign-off, f621bdf | see `doc/plan.rst`, Sizes |
-| core own cells (planned 15,000) | estimate | 17,129 synthesized | `make synth-core`, 90b9025 | near |
-| TopMetal2 spacing in the core's GDS | 5 um beside wide lines | no TopMetal2 line wider than 5 um, no miss | `make check-tm2` on run 13's GDS, 40f00ee | met |
-| core detailed route | no violation | no violation after the ECO, no antenna violation | core run 13, cef8aeb | met |
+| tile cells (planned 18,000 at 8 beam units) | estimate | 36,279 synthesized, 41,634 placed | tile sign-off, 118892e | see `doc/plan.rst`, Sizes |
 
 `BEAM_UNITS` is 8. Six beam units come nearest the 18,000-cell estimate but form only 12 beams,
 below the 16 beams and 8.0 beams per cycle that the requirements ask for (`doc/plan.rst`, Sizes).
