@@ -377,7 +377,7 @@ of each run is in the file named in the last column.
    * - core
      - run 16: both RTL changes, on the tile's third run
      - 26785cc
-     - GDS, views, full sign-off (SIGNOFF FAIL: gatesim and antenna; open slack, clocks, goals)
+     - GDS, views, full sign-off (SIGNOFF OPEN at 3cb828e: antenna, slack, clocks, goals; FAIL at 26785cc on two pending rows)
      - -0.345 (sign-off)
      - -8.169
      - +0.029 (shift, fast, sign-off)

@@ -825,3 +825,18 @@ output SRAMs' enables through the drain logic with its port budget. Neither was 
 session. A register on the slot issue beside the pointing logic would give the accumulators a
 cycle of their own. It is an RTL change whose effect on the accumulators' timing against the slot
 was not worked out.
+
+Run 16's sign-off
+-----------------
+
+``signoff run signoff/gsbf_core.toml --record`` ran twice on run 16. At 26785cc it ended ``SIGNOFF
+FAIL``: the gate-level bench passed every run but failed on run 13's pending row, which had nothing
+under it, and the antenna check found one net with no row. With those rows corrected, the run at
+3cb828e ended::
+
+    SIGNOFF OPEN gsbf_core (not signed off): 26 passed; open: antenna, slack, clocks, goals; not applicable: frozen, rebuilt, faults, record
+
+DRC, LVS, equivalence, crossings, grid, IR (1.29%, 15.5 mV), routing, electrical, the gate-level
+bench (24 runs), mutants and coverage pass. Setup misses by 0.345 ns on 69 endpoints, the
+output registers' skew is 0.534 ns against 0.5 ns, one net breaks the antenna rule, and the die
+exceeds its goal, each under its row in the pending list. Hold is +0.029 ns at the fast corner.

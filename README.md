@@ -11,7 +11,7 @@ the four tiles, eight SRAMs and its own logic.
 
 The design is **not signed off**. `gsbf_tile` signs off: its third run on the tall outline,
 with the RTL of fa0f639, gives `SIGNOFF PASS` (118892e). `gsbf_core` run 16 is routed with no
-violation and has its GDS and views, but its sign-off (26785cc) ends `SIGNOFF FAIL`. It misses
+violation and has its GDS and views, but its sign-off (3cb828e) ends `SIGNOFF OPEN`. It misses
 setup by 0.345 ns on 69 endpoints (the slot issue into the pointing accumulators 1.7 mm away,
 `bo_ready` into the output SRAMs, and weight SRAM 1's reads), port-register skew by 34 ps and
 the antenna rule on one net, and its die stays above the area goal with 36.8% utilization. Of the
@@ -51,7 +51,7 @@ records.
 | history-region congestion | no GCell above 90% after global routing | worst 87.1% | `make congestion-tile`, third tall run | met |
 | tile scan chains flushed | every chain | 2 chains, 1,600 and 1,601 flops | `make check-scan-tile`, third tall run | met |
 | tile strict antenna deck | no ratio above 220 | no net above the limit | `make check-antenna-strict` on the tile's GDS | met |
-| core sign-off | SIGNOFF PASS | SIGNOFF FAIL: failed gatesim and antenna, open slack, clocks and goals. The gatesim item failed only on a pending row left from run 13 (every gate-level run passed), and the antenna net had no row yet; both rows were corrected after the run and not run again in full | core sign-off with `--record`, 26785cc | open |
+| core sign-off | SIGNOFF PASS | SIGNOFF OPEN: open antenna, slack, clocks, goals, each under its pending row; 26 checks pass (the first run at 26785cc, before the pending rows were corrected, ended SIGNOFF FAIL on the same figures) | core sign-off with `--record`, 3cb828e | open |
 | core setup, slow | met | -0.345 ns, 69 of 12,523 endpoints (slot issue into the pointing accumulators; `bo_ready` into the output SRAMs) | core sign-off, 26785cc | open |
 | core hold, every mode and corner | met | +0.029 ns (fast) | core sign-off, 26785cc | met |
 | core skew at port registers | 0.5 ns | 0.534 ns at the slow corner (output registers, clocked 0.3 ns late for `bo_ready`) | core sign-off, 26785cc | open |
