@@ -386,7 +386,14 @@ proven equal to the frozen modules, and took the core's global-route setup from 
 the gate-level bench, which failed from one random start in three: the clock gates of the
 history, the active pointing words and the output register are open during reset, so that their
 asynchronously reset flops are cleared on a clock edge even when the reset never fell in
-simulation (``runs/core_route.rst``, Gate-level bench from a random start). The tile signs off as it
+simulation (``runs/core_route.rst``, Gate-level bench from a random start). A third change came
+from core run 16's sign-off, whose worst setup paths ran from the beat register beside the sample
+pins to the phase accumulators and the broadcast register 1.7 mm north: gsbf_pointing now forms
+its own slot issue from copies of the beat valid, beat first and held registers, fed from the
+sample pins, whose 3.2 ns input budget leaves more room for that distance than the slot issue's
+cycle does. The copies take the same values in every cycle as the sample input's registers. The
+bench, coverage, mutants, latency and four-state checks pass on the change; no formal proof of
+equality with the frozen core was run (``runs/core_route.rst``, Run 17). The tile signs off as it
 is. The core's worst paths after routing are set by its clock tree, not by logic depth: the
 worst setup path of the placed core (sample beat to the phase accumulators) had 0.82 ns of skew
 against it and would have met timing without it, and the routed core's setup, hold and port-skew

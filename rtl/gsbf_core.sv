@@ -149,7 +149,6 @@ module gsbf_core
   logic                         load_done;
   logic [BEAMS*WEIGHT_BITS-1:0] staged_words;
   logic [BROADCAST_BUS_BITS-1:0] bc_data;
-  logic                         slot_issue;
 
   gsbf_weight_mem u_weight_mem (
     .clk              (clk),
@@ -182,12 +181,14 @@ module gsbf_core
     .load_pointing   (load_pointing),
     .load_done       (load_done),
     .staged_words    (staged_words),
-    .slot_issue      (slot_issue),
+    .smp_valid       (smp_valid),
+    .smp_first       (smp_first),
     .sample_count    (sample_count),
     .bc_data         (bc_data)
   );
 
   // SAMPLE INPUT
+  logic                            slot_issue;
   logic                            fd_valid;
   logic [TILES-1:0][FEED_BITS-1:0] fd_data;
 

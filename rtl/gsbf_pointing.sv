@@ -22,7 +22,8 @@ module gsbf_pointing
   input  logic [BEAMS*WEIGHT_BITS-1:0]  staged_words,
 
   // DATAPATH
-  input  logic                          slot_issue,
+  input  logic                          smp_valid,
+  input  logic                          smp_first,
   input  logic [COUNT_BITS-1:0]         sample_count,
   output logic [BROADCAST_BUS_BITS-1:0] bc_data
 );
@@ -47,6 +48,34 @@ module gsbf_pointing
   logic                        second_cycle;      // second broadcast cycle of a slot
   logic [ACTIVE_BITS-1:0]      active_word [BEAMS];
   logic [ACCUMULATOR_BITS-1:0] accumulator [BEAMS];
+  logic                        issue_valid;
+  logic                        issue_first;
+  logic                        issue_held;
+  logic                        slot_issue;
+
+  // SLOT ISSUE
+  // The slot issue is formed here again from copies of the beat registers. The sample input's
+  // copy stands beside the sample pins, across the die from the accumulators and the broadcast
+  // register, and the input budget leaves more room for that wire than the slot issue does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_held <= 1'b0;
+    end else begin
+      issue_valid <= smp_valid;
+      if (issue_valid && issue_first) begin
+        issue_held <= 1'b1;
+      end else if (slot_issue) begin
+        issue_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_first <= smp_first;
+  end
+
+  assign slot_issue = issue_valid & ~issue_first & issue_held;
 
   // COUNT COMPARISON
   // The sign of n - S is the top bits of n and S and the borrow from the bits below. The borrow

@@ -177,8 +177,9 @@ CORE_CTS_LEAF_REACH := 150
 # launch; 300 um split 18 in a trial run. Whether it reaches the pin that run 13 left at
 # 201.6 ps is for sign-off to show.
 CORE_CTS_CLK_REACH := 300
-# Buffer levels above its nearest leaf at which a weight SRAM's clock is taken (cts.tcl)
-CORE_SRAM_CLOCK_LIFT := 2
+# Buffer levels above its nearest leaf at which a weight SRAM's clock is taken (cts.tcl). Two
+# levels left the reads of weight SRAM 1 into its half-word registers 0.22 ns short in run 16.
+CORE_SRAM_CLOCK_LIFT := 3
 CORE_HOLD_MARGIN := 0.05
 # The trunk from the port to the region taps: buffers at most 250 um apart, an estimate of
 # 0.7 ps/um for placing the hub, and pads (about 60 ps a buffer) added to each chain until the
@@ -195,10 +196,16 @@ CORE_CTS_TRUNK_TOLERANCE := 0.04
 CORE_CTS_SPOT_REACH := 250
 # The output register's clock gate sits a gate and a 145-sink tree ahead of its registers, so
 # bo_ready reached its enable 1.2 ns before the registers' mean arrival, from which its budget
-# counts. Its registers are clocked 0.3 ns late to give that path room.
-CORE_CTS_TAP_OFFSETS := gates_east_* 0.3
+# counts. Its registers are clocked late to give that path room. At 0.3 ns the latest of them
+# stood 0.534 ns after the mean in run 16, against the port skew limit of 0.5 ns.
+CORE_CTS_TAP_OFFSETS := gates_east_* 0.2
 # SRAMs whose clock is taken from the input of a clock gate rather than a register leaf
 CORE_SRAM_GATE_TAPS := u_out_buffer.u_sram* u_out_buffer.u_output_gate.u_cell
+# Those SRAMs are then delayed to this lag after the mean arrival, slow corner, by at most eight
+# buffers (cts.tcl)
+CORE_SRAM_GATE_LAG := 0.0
+CORE_SRAM_GATE_BUFFER := sg13g2_buf_2
+CORE_SRAM_GATE_BUFFERS_MAX := 8
 
 CORE_BACK_ENV = $(CORE_ENV) \
   MACRO_LIBS_SLOW="$(CORE_SRAM_LIB_SLOW) $(CORE_TILE_VIEWS)/gsbf_tile_slow.lib" \
@@ -223,6 +230,8 @@ cts-core: place-core sram-view-fast-core
 	  CTS_LEAF_REACH=$(CORE_CTS_LEAF_REACH) CTS_CLK_REACH=$(CORE_CTS_CLK_REACH) \
 	  SRAM_CLOCK_LIFT=$(CORE_SRAM_CLOCK_LIFT) \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) SRAM_GATE_TAPS="$(CORE_SRAM_GATE_TAPS)" \
+	  SRAM_GATE_LAG=$(CORE_SRAM_GATE_LAG) SRAM_GATE_BUFFER=$(CORE_SRAM_GATE_BUFFER) \
+	  SRAM_GATE_BUFFERS_MAX=$(CORE_SRAM_GATE_BUFFERS_MAX) \
 	  CTS_TRUNK_BUFFER=$(CORE_CTS_TRUNK_BUFFER) CTS_STAGE_LENGTH=$(CORE_CTS_STAGE_LENGTH) \
 	  CTS_WIRE_DELAY=$(CORE_CTS_WIRE_DELAY) CTS_PAD_DELAY=$(CORE_CTS_PAD_DELAY) CTS_TRUNK_TOLERANCE=$(CORE_CTS_TRUNK_TOLERANCE) \
 	  CTS_SPOT_REACH=$(CORE_CTS_SPOT_REACH) CTS_TAP_OFFSETS="$(CORE_CTS_TAP_OFFSETS)" SRAM_DOUT_BUFFER=$(CORE_SRAM_DOUT_BUFFER) \
@@ -261,7 +270,9 @@ CORE_ECO_MARGIN := 5
 # Repair passes a round, each taking the nets driven by the last pass's buffers
 CORE_ECO_REPAIR_PASSES := 3
 CORE_ECO_SETUP_PASSES := 200
-CORE_ANTENNA_ROUNDS := 2
+# Rounds of antenna repair after the ECO, ending early when none is left. Run 16's second and
+# last round left one net.
+CORE_ANTENNA_ROUNDS := 4
 # On run 10's tree, setup and hold repair added 2,967 cells, mostly hold buffers for the tree's
 # skew, and the reroute did not converge. With run 11's balanced tree the routed core reads hold
 # -0.26 ns and a few long partial-sum paths at -6.1 ns, so the ECO repairs timing as well.

@@ -17,6 +17,9 @@ estimate_parasitics -placement
 # The kit allows 2.5 ns of slew, so the long nets across the die were left as single buf_1
 # loads of 0.1 to 0.2 pF. Repair works to the flow's own slew target from here on, which
 # buffers them along their length.
+# Fanout trees of buf_1 put five 0.4 ns stages on the slot issue in run 17, so buf_1 is kept
+# out of repair.
+set_dont_use sg13g2_buf_1
 unset_case_analysis [get_ports scan_en]
 set_max_transition $::env(MAX_SLEW) [current_design]
 repair_design -slew_margin 10 -cap_margin 10
