@@ -270,6 +270,12 @@ CORE_ECO_MARGIN := 5
 # Repair passes a round, each taking the nets driven by the last pass's buffers
 CORE_ECO_REPAIR_PASSES := 3
 CORE_ECO_SETUP_PASSES := 200
+# Setup is repaired to this margin (ns): sign-off read run 17's worst bo_ready path 0.047 ns
+# below the flow's own extraction.
+CORE_ECO_SETUP_MARGIN := 0.06
+# Register clock pins slower than this at the slow corner get a buffer beside them (about
+# 110 ps typical, against the 150 ps limit)
+CORE_ECO_CLOCK_SLEW := 0.15
 # Rounds of antenna repair after the ECO, ending early when none is left. Run 16's second and
 # last round left one net.
 CORE_ANTENNA_ROUNDS := 4
@@ -294,6 +300,7 @@ eco-core: extract-core
 	  "flow/core/eco.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_DIR)/5_2_route.odb \
 	  $(foreach corner,slow fast,$(CORE_DIR)/5_2_route_$(corner).spef)" \
 	  $(CORE_SIGNOFF_ENV) ECO_MARGIN=$(CORE_ECO_MARGIN) ECO_SETUP_PASSES=$(CORE_ECO_SETUP_PASSES) \
+	  ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(CORE_ECO_CLOCK_SLEW) \
 	  ECO_TIMING=$(CORE_ECO_TIMING) ECO_REPAIR_PASSES=$(CORE_ECO_REPAIR_PASSES) \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco.tcl
