@@ -840,3 +840,102 @@ DRC, LVS, equivalence, crossings, grid, IR (1.29%, 15.5 mV), routing, electrical
 bench (24 runs), mutants and coverage pass. Setup misses by 0.345 ns on 69 endpoints, the
 output registers' skew is 0.534 ns against 0.5 ns, one net breaks the antenna rule, and the die
 exceeds its goal, each under its row in the pending list. Hold is +0.029 ns at the fast corner.
+
+Run 17: the slot issue, the output SRAM clocks and the repair's weak buffers
+----------------------------------------------------------------------------
+
+Run 16's misses had three causes that its sign-off report names. Each was changed at its cause:
+
+- The slot issue was formed from the beat registers beside the sample pins and had to reach the
+  phase accumulators and the broadcast register in the north band within its cycle.
+  gsbf_pointing now forms its own slot issue from copies of the beat valid, beat first and held
+  registers, fed from the sample pins (3cb9021). The pins' 3.2 ns input budget covers the
+  distance that the slot issue could not.
+- The output SRAMs took their clock from the net into the output register's gate, 0.35 ns before
+  the registers' mean arrival, while ``bo_ready``'s budget to their enables counts from that mean.
+  The tree stage now puts ``sg13g2_buf_2`` delay buffers at each output SRAM's clock pin until it
+  is clocked at the mean at the slow corner (four each, ``CORE_SRAM_GATE_LAG``). Their reads into
+  the output register had 0.56 ns to spare.
+- The output register's tap offset went from 0.3 to 0.2 ns, since its latest register stood
+  0.534 ns after the mean against the 0.5 ns port-skew limit. The weight SRAMs are clocked three
+  buffer levels above their leaf instead of two.
+
+The first global route of these changes read -0.477 ns, worse than run 16. Its worst path, the
+new slot issue into a broadcast register, carried 14 ``sg13g2_buf_1`` rebuffers in a chain
+(1.6 ns) that the tree stage's setup repair had strung, and then five fanout buffers of
+``sg13g2_buf_1`` at 0.4 ns each from placement repair. Two changes followed, judged at global
+route in a scratch folder: rebuffers that drive only another rebuffer are removed after the
+tree's setup repair, which then runs again without buffering, and ``sg13g2_buf_1`` is kept out of
+placement and tree repair, as it already was out of the ECO's load repair.
+
+.. list-table:: Global route, slow setup and fast hold (global-route parasitics)
+   :header-rows: 1
+
+   * - trial
+     - WNS
+     - TNS
+     - hold, fast
+     - worst path
+   * - run 16
+     - -0.416
+     - -7.1
+     - -0.125
+     - sample beat register to a phase accumulator
+   * - slot issue copies, SRAM delay, offset 0.2
+     - -0.477
+     - -23.9
+     - -0.126
+     - copied slot issue to ``bc_data[80]``, through 14 chained rebuffers
+   * - and rebuffer chains removed
+     - -0.381
+     - -12.9
+     - -0.161
+     - copied slot issue to an accumulator, through five ``buf_1`` fanout stages
+   * - and ``buf_1`` kept out of repair (run 17)
+     - -0.262
+     - -2.0
+     - -0.260
+     - ``u_combine.slot_shift[19]`` to a beam byte
+
+Placement repair without ``sg13g2_buf_1`` ended at -0.71 ns against -0.79 ns, for 20,000 um2 more
+cell area. Global route had no overflow and BU-3 no fault (worst A_DOUT 52.2 fF). The fast hold
+misses at global route lie on ``bo_ready`` into the output SRAMs' enables, since the SRAMs are now
+clocked later.
+
+Run 17 was built by ``make core`` at 8 threads: placement 6 minutes, tree 2.5, global route 1.5,
+detailed route 24, the ECO 23, final, GDS and views 1.5. Detailed routing ended with 15
+violations, which the ECO's reroute cleared.
+
+.. list-table:: Run 17 against run 16, the flow's extraction
+   :header-rows: 1
+
+   * - slow setup, TNS / fast hold
+     - run 16
+     - run 17
+   * - after the tree and repair (placement parasitics)
+     - -0.204 ns, -0.8 ns / +0.043 ns
+     - -0.004 ns, -0.01 ns / -0.003 ns
+   * - global route
+     - -0.416 ns, -7.1 ns / -0.125 ns
+     - -0.262 ns, -2.0 ns / -0.260 ns
+   * - before the ECO
+     - -0.471 ns, -10.7 ns / +0.006 ns
+     - -0.250 ns, -4.2 ns / -0.042 ns
+   * - final
+     - -0.345 ns, -7.3 ns / +0.034 ns
+     - -0.052 ns, -0.35 ns / -0.037 ns
+
+``signoff run`` on this database at 3cb9021 ended ``SIGNOFF FAIL`` on bookkeeping: the pending
+row for antennas had nothing under it (the ECO's rounds left no net), the tile's passing report
+predated the RTL change (``levels``), and the recorded figures were run 16's. Its open items were
+setup -0.099 ns on 25 endpoints (``bo_ready`` into the read-address and drain registers of the
+output buffer), hold -0.014 ns on one (``bo_ready`` into output SRAM 1 low's enable, fast), one
+clock pin at 163.3 ps of slew against 150 ps (typical) and the die area. The port-register skew
+is met. DRC, LVS, IR (1.29%), equivalence, the gate-level bench (24 runs), coverage and mutants
+pass.
+
+The clock pin is ``u_regs.u_request_sync.first_stage_reg``, 330 um from the far-sink buffer that
+the tree stage placed halfway to its leaf. The ECO now gives any register clock pin above
+0.15 ns of slew at the slow corner (about 0.11 ns typical) a buffer beside it, routed in a round
+of its own after the timing repair, and repairs setup to a 0.06 ns margin, the gap between
+sign-off and the flow's extraction on the worst ``bo_ready`` path.
