@@ -135,7 +135,7 @@ Budgets
      - Core utilization is the core's own cells over the area left by tiles, channels, SRAMs and
        halos. The bands are sized to 52% of it.
      - floorplan check in CI on the placed core. It holds the placed core to 52% and fails below
-       51% unless the miss stands in the pending list: run 16 placed 36.8% and is listed there
+       51% unless the miss stands in the pending list: run 17 placed 38.1% and is listed there
        (``core_utilization``), and its aspect of 1.65 passes.
    * - BU-3
      - The northern weight SRAMs of a 2 x 2 block cannot escape.
@@ -144,8 +144,8 @@ Budgets
        registers.
      - core global route, ``make check-bu3`` (``runs/core_route.rst``). The weight SRAMs sit in
        one row on the north edge, so no northern pair exists. Each ``A_DOUT`` net longer than
-       120 um has a buffer beside the SRAM pin. On the tall tile's floorplan, run 16's global
-       route has no overflowing GCell at the SRAMs and its worst ``A_DOUT`` load is 50.7 fF
+       120 um has a buffer beside the SRAM pin. On the tall tile's floorplan, run 17's global
+       route has no overflowing GCell at the SRAMs and its worst ``A_DOUT`` load is 52.2 fF
        (64 fF allowed), and ``make check-bu3`` passes on it. Run 10, before the buffers, had 3
        loads over 64 fF at global route and 40 at its sign-off (slow corner).
    * - BU-4
@@ -164,10 +164,10 @@ Budgets
      - minor
      - Each SRAM's selected half of the AHB read word is registered beside it, and the four are
        merged one cycle later. The half-word registers are held beside their SRAM in global
-       placement, and each weight SRAM is clocked two buffer levels above its leaf.
+       placement, and each weight SRAM is clocked three buffer levels above its leaf.
      - the core's setup at sign-off. Run 13 missed it by 0.439 ns with SRAM 3's registers placed
        up to 1.8 mm from the SRAM. Run 14's trials took these paths off the worst list at global
-       route (``runs/core_route.rst``, Run 14: trials at global route). Run 16's sign-off still misses it on SRAM 1: 10 half words and 4 staged words, worst -0.22 ns, listed in the pending list.
+       route (``runs/core_route.rst``, Run 14: trials at global route). Run 16's sign-off still missed it on SRAM 1 (10 half words and 4 staged words, worst -0.22 ns). Run 17's sign-off meets it: no SRAM read is among its misses.
 
 Second reading
 --------------

@@ -7,11 +7,11 @@ east edge and is loaded over AHB-Lite on its west edge. Its behaviour at the por
 the Gingersnap-BF interface note.
 
 The outline, the macros inside and the signal and supply pins are read from core run 14, which
-is built on the tall tile. Run 16, the latest, uses the same floorplan settings and tile outline,
-and its DEF carries the same die, pins and macros as the trial run before it. The clock,
-port-budget, supply-share and scan figures further down are still run 11's, whose final database
-was signed off at 62d21b9 with the first tile (5775a32), and they must be read again from run 16
-before the chip's tree or budgets are set from them. Open items gives the current state.
+is built on the tall tile. Run 17, the latest, uses the same floorplan settings and tile outline,
+and its DEF carries the same die, pins and macros. The clock figures below are run 17's, signed
+off at b458613. The port-budget slack, supply-share and scan figures further down are still run
+11's or run 16's where so marked, and must be read again from run 17 before the chip's budgets
+are set from them. Open items gives the current state.
 
 We hand over these files from ``make core``:
 
@@ -263,10 +263,10 @@ region taps, the four tiles' clock pins and the eight SRAMs. ``hclk`` drives onl
 92 flops in the west band. The two clocks are asynchronous.
 
 The timing views carry each clock's insertion as clock-tree-path arcs, read here from
-``gsbf_core_{slow,typ,fast}.lib``, written by ``make views-core`` from run 11's final database.
+``gsbf_core_{slow,typ,fast}.lib``, written by ``make views-core`` from run 17's final database.
 The sign-off figures of the same database are given beside them.
 
-.. list-table:: Clock insertion, run 11 (ns, rising edge)
+.. list-table:: Clock insertion, run 17 (ns, rising edge)
    :header-rows: 1
 
    * - corner
@@ -276,42 +276,38 @@ The sign-off figures of the same database are given beside them.
      - ``hclk`` view, min and max path
      - ``hclk`` mean at registers (sign-off)
    * - slow, 1.08 V, 125 C
-     - 3.905
-     - 3.347
-     - 4.455
-     - 0.707 and 0.837
-     - 0.758
+     - 3.115
+     - 3.826
+     - 3.797
+     - 0.625 and 0.780
+     - 0.955
    * - typical, 1.20 V, 25 C
-     - 2.591
-     - 2.319
-     - 2.854
-     - 0.496 and 0.613
-     - 0.515
+     - 2.016
+     - 2.511
+     - 2.418
+     - 0.454 and 0.558
+     - 0.614
    * - fast, 1.32 V, -40 C
-     - 1.866
-     - 1.736
-     - 1.982
-     - 0.368 and 0.477
-     - 0.371
+     - 1.424
+     - 1.780
+     - 1.662
+     - 0.354 and 0.429
+     - 0.423
 
-Note that the ``clk`` view's minimum is larger than its maximum. OpenSTA's timing model writes
-the earliest sink into the minimum, which is an output SRAM's clock pin, and into the maximum the
-arrival at ``u_tile0``'s clock pin, without the 1.36 to 1.68 ns (slow) that the tile adds inside
-it. We checked both against the final database in an OpenROAD session of our own, one corner at
-a time on the views' parasitics. Neither figure is the insertion of the core's registers, which
-see 3.92 to 5.16 ns at the slow corner (flat clock check on the sign-off netlists, run 11).
+OpenSTA's timing model writes the earliest and the latest sink that it reaches into the two
+arcs, which include the SRAMs' and the tiles' clock pins, without the latency inside a tile.
+Neither is the insertion of the core's own registers, which see 3.58 to 4.32 ns at the slow
+corner, 3.24 ns at the earliest with derates (flat clock check on the sign-off netlists, run 17).
 
 The chip's tree must balance the ``clk`` pin as a sink with the mean in the table, because the
-port budgets below count from that mean (4.455 ns at slow, 2.854 ns typical, 1.982 ns fast), and
+port budgets below count from that mean (3.797 ns at slow, 2.418 ns typical, 1.662 ns fast), and
 the ``hclk`` pin likewise. A tree builder that takes the views' clock-tree-path arcs as the
-macro's insertion aims 0.55 to 1.1 ns early at the slow corner, so the pin's insertion should be
-set by hand. The means come from sign-off's own extraction (maximum RC at slow), and on the
-views' parasitics the slow mean is 0.13 ns smaller (4.33 ns).
+macro's insertion would aim up to 0.7 ns early at the slow corner, so the pin's insertion should
+be set by hand. The means come from sign-off's own extraction (maximum RC at slow).
 
-The registers on port paths sit within 0.5 ns of the mean. Sign-off read 0.455 ns at slow
-(``bo_data[23]`` at 4.911 ns), 0.287 ns typical and 0.226 ns fast for ``clk``, and 0.066 ns for
-``hclk``. The output register is clocked 0.3 ns after the mean on purpose, to give ``bo_ready``
-room to its clock gate, and that is inside these figures.
+The registers on port paths sit within 0.5 ns of the mean: sign-off read a port-register skew of
+0.317 ns for run 17. The output register is clocked 0.2 ns after the mean on purpose, to give
+``bo_ready`` room to its clock gate, and that is inside this figure.
 
 Port budgets
 ------------
@@ -367,8 +363,9 @@ for the sample inputs (45%), 26 ns for the beam port (65%), and 16 ns for the AH
 ``rst_n`` and ``hresetn`` are asynchronous. Each is held to one core period (7.142 ns) from its
 pin to its reset synchronizer and has no hold requirement. Every output comes from a register,
 except ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, which pass the response multiplexer,
-and ``scan_out``. At the beam port sign-off left 0.373 ns of output setup slack at slow
-(``bo_data[67]``) and 0.198 ns of output hold slack at fast (``bo_valid``).
+and ``scan_out``. At the beam port run 11's sign-off left 0.373 ns of output setup slack at slow
+(``bo_data[67]``) and 0.198 ns of output hold slack at fast (``bo_valid``). In run 17
+``bo_ready`` itself misses its budget inside the macro (see Open items).
 
 Resets
 ------
@@ -467,12 +464,13 @@ part of this share.
      - tile sign-off, 5775a32
    * - core's own grid
      - 2.0%
-     - 1.157%
-     - 1.255%
-     - core run 11, sign-off at 62d21b9
+     - 1.222%
+     - 1.291%
+     - core run 17, sign-off at b458613
 
-The worst drop is 15.1 mV on ``VSS`` at ``u_tile2``, with 240.4 mW drawn at the typical corner on
-the bench's workload (run 11 sign-off). The two levels use 1.49% together at worst.
+The worst drop is 15.5 mV on ``VSS`` at ``u_tile2``, with 240.7 mW drawn at the typical corner on
+the bench's workload (run 17 sign-off). The tile row's figures are its first run's; its third run
+reads 0.150% at worst. The two levels use 1.53% together at worst.
 
 Layers and the macro's edge
 ---------------------------
@@ -483,7 +481,7 @@ the macro leaves no layer free above it, and the chip routes around it.
 
 The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run
 side by side for more than 50 um, in straps and rings too. Inside the macro every TopMetal2 line
-is 4.8 um wide, so the rule does not arise there (``make check-tm2`` on run 11's GDS). At the edge:
+is 4.8 um wide, so the rule does not arise there (``make check-tm2`` on run 17's GDS). At the edge:
 
 - The outermost level straps lie 17.76 um inside the south edge (``VSS``) and 13.98 um inside the
   north edge (``VDD``), so a chip line of any width outside the outline clears them.
@@ -532,15 +530,15 @@ Scan replaces every flop, and the chains run one clock domain each. ``scan_en`` 
      - tile t's two chains in series, ``scan_in[t]`` to ``scan_out[t]``
    * - 4
      - ``clk``
-     - 4,691
+     - 4,694
      - every ``clk`` flop of the core's own logic
    * - 5
      - ``hclk``
      - 92
      - the AHB slave
 
-The 17,587 flops were flushed through all six chains on run 11's final database
-(``make check-scan-core``). Chain 4 is the longest, so a load takes 4,691 shift cycles.
+The 17,590 flops were flushed through all six chains on run 17's final database
+(``make check-scan-core``). Chain 4 is the longest, so a load takes 4,694 shift cycles.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz, and ``rst_n`` and
 ``hresetn`` are held high. ``test_mode`` bypasses both reset synchronizers, so each reset then
@@ -556,24 +554,22 @@ through the beam stream. Scan does not cover the SRAM arrays.
 Open items
 ----------
 
-The macro is not signed off. Run 16's sign-off (26785cc) misses these items, which stand in
-``signoff/pending``:
+The macro is not signed off. Run 17's sign-off (b458613) ends ``SIGNOFF OPEN`` on these items,
+which stand in ``signoff/pending``:
 
-- Setup at the slow corner misses by 0.345 ns on 69 endpoints: the pointing's phase accumulators
-  and broadcast registers behind the slot issue, the output buffer's read registers and the
-  output SRAMs' enables behind ``bo_ready``, and weight SRAM 1's reads into its AHB half words
-  and staged words. All are inside the macro. The macro meets 140 MHz at the typical and fast
-  corners only.
-- The output registers sit 0.534 ns after the mean clock arrival at the slow corner, against
-  0.5 ns, because the tree clocks them 0.3 ns late for ``bo_ready``.
-- One net breaks the antenna rule (ratio 236.77 against 200, a staged-word register's input).
+- Setup at the slow corner misses by 0.104 ns on 17 endpoints, all ``bo_ready`` into the output
+  buffer's read-address and drain registers, and hold at the fast corner by 0.011 ns on
+  ``bo_ready`` into one output SRAM's enable. Both are inside the macro, behind the
+  ``bo_ready`` budget of 4.64 ns. Setup is met at the fast corner.
 - The die is 6,452,732 um2 against a goal of at most 6,040,000 um2, and the core's utilization is
-  36.8% of its free area against 52%. The aspect of 1.65 meets the target.
+  38.1% of its free area against 52%. The aspect of 1.65 meets the target.
 
-Flat timing across both levels (``make check-flat-timing`` on run 16's sign-off netlists) meets
-hold at every corner and mode, with +0.022 ns at the fast corner, so the boundary margin that run
-11 lacked is there now.
+Port-register skew (0.317 ns), clock-pin slew and the antenna rule pass in run 17.
 
-The stricter antenna deck passes on the tile's GDS with no ratio above 200. On run 16's core GDS
-it finds 9 nets above 200 and 4 above 220, the worst at 353.7 on Metal3 near the top edge of
-``u_tile1``, and these are open (``runs/antenna_strict.rst``).
+Flat timing across both levels (``make check-flat-timing`` on run 17's sign-off netlists) meets
+setup and hold on every path through the tile boundary. It misses the core's own ``bo_ready``
+paths (setup -0.210 ns at slow, hold -2 ps at fast).
+
+The stricter antenna deck passes on the tile's GDS with no ratio above 200. On run 17's core GDS
+it finds 9 nets above 200 and 2 above 220, the worst at 260.3 on Metal4 inside weight SRAM 3
+near its pin row, and these are open (``runs/antenna_strict.rst``).

@@ -341,11 +341,15 @@ the columns east of the tiles, each tile's clock pin, groups of clock gates), th
 makes a tree below a tap buffer in each, and a trunk of buffer chains through the channels joins
 the taps to the port. The chains are padded until the taps' mean arrivals agree, a tile's
 counting its view's insertion delay and a gate group's the registers behind the gates, and the
-output register's clock gate is clocked 0.3 ns late for ``bo_ready``. The SRAMs are hung on the
-register tree through a buffer each. The weight SRAMs are clocked two buffer levels above the
+output register's clock gate is clocked 0.2 ns late for ``bo_ready``. The SRAMs are hung on the
+register tree through a buffer each. The weight SRAMs are clocked three buffer levels above the
 nearest register leaf, ahead of the gated registers that take their reads, and the output SRAMs
-from the net that feeds the output register's clock gate. A sink more than 300 um (``clk``) or
-150 um (``hclk``) from its leaf gets a buffer halfway, for the clock-pin slew limit.
+from the net that feeds the output register's clock gate, delayed by buffers at their pins until
+they are clocked at the registers' mean arrival (slow corner), where their enables behind
+``bo_ready`` and their reads into the output register both have room. A sink more than 300 um
+(``clk``) or 150 um (``hclk``) from its leaf gets a buffer halfway, for the clock-pin slew limit,
+and the ECO puts a buffer beside any register clock pin still above 0.15 ns of slew at the slow
+corner.
 
 Power grid. The tile has Metal1 rails and vertical Metal4 straps, which carry its VDD and VSS pins.
 The core has TopMetal2 horizontal and TopMetal1 vertical straps over the whole core, Metal5
@@ -390,8 +394,10 @@ simulation (``runs/core_route.rst``, Gate-level bench from a random start). A th
 from core run 16's sign-off, whose worst setup paths ran from the beat register beside the sample
 pins to the phase accumulators and the broadcast register 1.7 mm north: gsbf_pointing now forms
 its own slot issue from copies of the beat valid, beat first and held registers, fed from the
-sample pins, whose 3.2 ns input budget leaves more room for that distance than the slot issue's
-cycle does. The copies take the same values in every cycle as the sample input's registers. The
+sample pins, so that the distance can fall on their 3.2 ns input budget rather than on the slot
+issue's cycle. The copies take the same values in every cycle as the sample input's registers.
+In run 17, global placement still put them beside the sample pins, and the slot issue met timing
+for other reasons (``runs/core_route.rst``, Run 17). The
 bench, coverage, mutants, latency and four-state checks pass on the change; no formal proof of
 equality with the frozen core was run (``runs/core_route.rst``, Run 17). The tile signs off as it
 is. The core's worst paths after routing are set by its clock tree, not by logic depth: the

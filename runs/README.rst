@@ -385,3 +385,27 @@ of each run is in the file named in the last column.
      - 0 (router and sign-off deck)
      - 647,846 at global route
      - ``core_route.rst``
+   * - core
+     - run 17: slot issue copies, output SRAM clocks at the mean, rebuffer chains and ``buf_1``
+       out of repair
+     - 3cb9021
+     - GDS, views, full sign-off (SIGNOFF FAIL on a stale pending row, the tile's older report
+       and the recorded figures; open slack, clocks, goals)
+     - -0.099 (sign-off)
+     - -0.861
+     - -0.014 (fast, sign-off)
+     - 0
+     - 0
+     - 668,250 routed
+     - ``core_route.rst``
+   * - core
+     - run 17 with the ECO's clock-pin buffer and 0.06 ns setup margin
+     - 6a503d8
+     - GDS, views, full sign-off with ``--record`` at b458613 (SIGNOFF OPEN: slack, goals)
+     - -0.104 (sign-off)
+     - -1.003
+     - -0.011 (fast, sign-off)
+     - 0
+     - 0
+     - 668,784 routed
+     - ``core_route.rst``

@@ -220,3 +220,28 @@ with the sign-off item, and the check fails.
      - 4
      - 353.7 (Ant.b, Metal3)
      - ANTENNA FAIL
+
+Core run 17
+-----------
+
+The deck ran again on run 17's GDS (1,182 s at two threads, beside other jobs). Sign-off's own
+antenna check passes on this run, since the ECO's antenna rounds ended with no net. The strict
+deck finds nine nets above 200 and two above 220, all on Metal4. The two above 220 (260.3 and
+227.3) are gates inside weight SRAM 3, 27 and 15 um above its pin row, which long Metal4 wires
+reach, and the other seven are SRAM inputs and flop inputs at 200.6 to 211.7. The check fails, and
+the item stands in the pending list. A repair margin for SRAM inputs in the ECO's antenna rounds
+would be the fix; it was not tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - above 200
+     - above 220
+     - worst
+     - verdict
+   * - core, run 17
+     - 9
+     - 2
+     - 260.3 (Ant.b, Metal4)
+     - ANTENNA FAIL
