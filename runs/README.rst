@@ -399,6 +399,18 @@ of each run is in the file named in the last column.
      - 668,250 routed
      - ``core_route.rst``
    * - core
+     - run 17, clean-checkout build by ``make signoff``
+     - 3cb9021
+     - both levels, hand-off, both sign-offs and the own checks (tile SIGNOFF PASS; core SIGNOFF
+       FAIL on two stale pending rows and the record, open slack and goals)
+     - -0.116 (sign-off)
+     - -0.899
+     - -0.033 (fast, sign-off)
+     - 0
+     - 0
+     - 668,260 routed
+     - ``release.rst``
+   * - core
      - run 17 with the ECO's clock-pin buffer and 0.06 ns setup margin
      - 6a503d8
      - GDS, views, full sign-off with ``--record`` at b458613 (SIGNOFF OPEN: slack, goals)

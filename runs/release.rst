@@ -1,0 +1,71 @@
+Clean-checkout build of 3cb9021
+===============================
+
+``make signoff`` ran once on a clean checkout of 3cb9021 into an empty build folder, with
+``SIGNOFF_JOBS=6`` and the flow's pinned thread counts, beside the development runs of the same
+session, from 19:57 to 23:29. It ended ``make signoff: 4 failed: core-signoff check-flat-timing
+check-views check-antenna-core``. It is a candidate for release 1.0 and not the release: main
+changed after 3cb9021 (the ECO's clock-pin buffer and setup margin, 6a503d8), so the README's
+figures come from the development build of run 17, and release 1.0 needs this run again at one
+fixed commit.
+
+.. list-table:: Steps of ``make signoff``
+   :header-rows: 1
+
+   * - step
+     - result
+     - finished
+   * - tile layout (``make tile``)
+     - passed
+     - 20:58, 61 minutes
+   * - core layout (``make core``)
+     - passed
+     - 22:12, 74 minutes
+   * - hand-off views (``make handoff``)
+     - passed
+     -
+   * - tile sign-off
+     - ``SIGNOFF PASS``, 28 checks, setup +0.071 ns, hold +0.044 ns (the figures of 118892e)
+     - 22:28
+   * - core sign-off
+     - ``SIGNOFF FAIL``: antenna, clocks, record; open slack, goals; 25 passed
+     - 22:52
+   * - check-bu3, check-latency, check-xprop, check-floorplan, check-scan-tile, check-scan-core,
+       check-clocks, check-tm2 (core)
+     - passed
+     -
+   * - check-flat-timing
+     - failed: setup -0.202 ns (slow), hold -0.007 ns (fast), both the core's own ``bo_ready``
+       paths
+     -
+   * - check-views
+     - failed: one row, slow, ideal clocks, ``bo_*`` inputs, hold, view 51 ps below the layout
+     -
+   * - strict antenna deck, tile
+     - passed, no net above 200
+     -
+   * - strict antenna deck, core
+     - failed: 9 nets above 200, 3 above 220, worst 260.3 (Metal4)
+     - 23:29
+
+The core's sign-off failed on bookkeeping, not on a new miss: the pending rows for antennas and
+clocks had nothing under them (this build meets both), and the recorded figures were run 16's
+(``record``: setup and cell area moved). Its open items were setup -0.116 ns on 23 endpoints
+(``output_count[4]`` into ``dropped_frames[29]`` at worst, and ``bo_ready`` into the output
+buffer), hold -0.033 ns on one (``bo_ready`` into output SRAM 1 low's enable) and the die area.
+
+This build differs from the development build of the same commit from detailed placement on.
+``optimize_mirroring`` gave two ``u_combine`` flops other orientations, detailed routing then
+ended with 20 violations against 15, and the ECO and sign-off followed their own course: setup
+-0.116 against -0.099 ns, hold -0.033 against -0.014 ns, and no clock-pin slew miss here against
+one at 163.3 ps there. The reports of placement, the tree stage and global route are byte for
+byte the same in both builds.
+
+``signoff run --release`` on this build (separate output folders, after ``make signoff``)::
+
+    SIGNOFF PASS gsbf_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL gsbf_core (not signed off): 25 passed; failed: antenna, slack, clocks, goals, record; not applicable: lock, frozen, rebuilt, faults
+
+At the release bars the tile passes and the core fails on its open items (slack, goals) and on
+the three bookkeeping items above. The lock comparison was not applicable in the clean checkout's
+folder.
