@@ -276,6 +276,11 @@ CORE_ECO_SETUP_MARGIN := 0.06
 # Register clock pins slower than this at the slow corner get a buffer beside them (about
 # 110 ps typical, against the 150 ps limit)
 CORE_ECO_CLOCK_SLEW := 0.15
+# Registers clocked one buffer later after the timing ECO (useful skew; reason in eco.tcl). A
+# scratch probe on run 17 took the flow's final setup from -0.058 to -0.022 ns with them, and
+# their scan-shift hold at the fast corner stayed at +0.07 ns or more.
+CORE_ECO_LATE_REGISTERS := u_out_buffer.read_address*_reg
+CORE_ECO_LATE_BUFFER := sg13g2_buf_2
 # Rounds of antenna repair after the ECO, ending early when none is left. Run 16's second and
 # last round left one net.
 CORE_ANTENNA_ROUNDS := 4
@@ -301,6 +306,7 @@ eco-core: extract-core
 	  $(foreach corner,slow fast,$(CORE_DIR)/5_2_route_$(corner).spef)" \
 	  $(CORE_SIGNOFF_ENV) ECO_MARGIN=$(CORE_ECO_MARGIN) ECO_SETUP_PASSES=$(CORE_ECO_SETUP_PASSES) \
 	  ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(CORE_ECO_CLOCK_SLEW) \
+	  ECO_LATE_REGISTERS="$(CORE_ECO_LATE_REGISTERS)" ECO_LATE_BUFFER=$(CORE_ECO_LATE_BUFFER) \
 	  ECO_TIMING=$(CORE_ECO_TIMING) ECO_REPAIR_PASSES=$(CORE_ECO_REPAIR_PASSES) \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco.tcl
