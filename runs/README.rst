@@ -421,3 +421,26 @@ of each run is in the file named in the last column.
      - 0
      - 668,784 routed
      - ``core_route.rst``
+   * - core
+     - run 18: read-address registers clocked one buffer later; the development build's own
+       detailed placement (not repeatable)
+     - cb22761
+     - GDS, views, full sign-off (SIGNOFF OPEN: slack, goals; not recorded)
+     - -0.054 (sign-off)
+     - -0.153
+     - -0.011 (fast, sign-off)
+     - 0
+     - 0
+     - not read
+     - ``core_route.rst``
+   * - core
+     - run 18 on the detailed placement that the stage repeats
+     - cb22761
+     - GDS, views, full sign-off with ``--record`` at e8be832 (SIGNOFF OPEN: slack, goals)
+     - -0.121 (sign-off)
+     - -0.336
+     - -0.025 (fast, sign-off)
+     - 0
+     - 0
+     - 668,897 routed
+     - ``core_route.rst``
