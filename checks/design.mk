@@ -51,3 +51,17 @@ check-tm2-bad:
 	  esac; \
 	done
 	@echo "check-tm2-bad: every verdict as expected"
+
+# RTL BENCH FROM RANDOM STARTS
+# Reads the bench binary that the core's sign-off built; run signoff on the core first.
+.PHONY: check-random-starts check-random-starts-bad
+check-random-starts:
+	@bash checks/random_starts.sh build/signoff/gsbf_core/bench/obj/bench 4
+
+# A bench that exits 0 without its pass line must fail, and so must a missing binary.
+check-random-starts-bad:
+	@if bash checks/random_starts.sh /bin/true 4 >/dev/null; then \
+	  echo "check-random-starts passed a bench that never printed BENCH PASS"; exit 1; fi
+	@if bash checks/random_starts.sh build/no_such_bench 4 >/dev/null; then \
+	  echo "check-random-starts passed without a bench"; exit 1; fi
+	@echo "check-random-starts-bad: both bad inputs failed as they should"
