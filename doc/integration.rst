@@ -7,11 +7,11 @@ east edge and is loaded over AHB-Lite on its west edge. Its behaviour at the por
 the Gingersnap-BF interface note.
 
 The outline, the macros inside and the signal and supply pins are read from core run 14, which
-is built on the tall tile. Run 17, the latest, uses the same floorplan settings and tile outline,
-and its DEF carries the same die, pins and macros. The clock figures below are run 17's, signed
-off at b458613. The port-budget slack, supply-share and scan figures further down are still run
-11's or run 16's where so marked, and must be read again from run 17 before the chip's budgets
-are set from them. Open items gives the current state.
+is built on the tall tile. Run 18, the latest and the build of release 1.0, uses the same
+floorplan settings and tile outline, and its DEF carries the same die, pins and macros. The clock,
+IR and scan figures below are run 18's from the release build's sign-off. The port-budget slack
+figures further down are still run 11's where so marked, and must be read again from run 18
+before the chip's budgets are set from them. Open items gives the current state.
 
 We hand over these files from ``make core``:
 
@@ -263,10 +263,10 @@ region taps, the four tiles' clock pins and the eight SRAMs. ``hclk`` drives onl
 92 flops in the west band. The two clocks are asynchronous.
 
 The timing views carry each clock's insertion as clock-tree-path arcs, read here from
-``gsbf_core_{slow,typ,fast}.lib``, written by ``make views-core`` from run 17's final database.
+``gsbf_core_{slow,typ,fast}.lib``, written by ``make views-core`` from run 18's final database in the release 1.0 build.
 The sign-off figures of the same database are given beside them.
 
-.. list-table:: Clock insertion, run 17 (ns, rising edge)
+.. list-table:: Clock insertion, run 18, release 1.0 build (ns, rising edge)
    :header-rows: 1
 
    * - corner
@@ -276,37 +276,37 @@ The sign-off figures of the same database are given beside them.
      - ``hclk`` view, min and max path
      - ``hclk`` mean at registers (sign-off)
    * - slow, 1.08 V, 125 C
-     - 3.115
-     - 3.826
-     - 3.797
-     - 0.625 and 0.780
-     - 0.955
+     - 3.111
+     - 3.828
+     - 3.794
+     - 0.627 and 0.783
+     - 0.958
    * - typical, 1.20 V, 25 C
-     - 2.016
-     - 2.511
-     - 2.418
-     - 0.454 and 0.558
-     - 0.614
+     - 2.014
+     - 2.512
+     - 2.417
+     - 0.455 and 0.561
+     - 0.615
    * - fast, 1.32 V, -40 C
-     - 1.424
+     - 1.423
      - 1.780
-     - 1.662
-     - 0.354 and 0.429
-     - 0.423
+     - 1.661
+     - 0.355 and 0.432
+     - 0.424
 
 OpenSTA's timing model writes the earliest and the latest sink that it reaches into the two
 arcs, which include the SRAMs' and the tiles' clock pins, without the latency inside a tile.
 Neither is the insertion of the core's own registers, which see 3.58 to 4.32 ns at the slow
-corner, 3.24 ns at the earliest with derates (flat clock check on the sign-off netlists, run 17).
+corner, 3.24 ns at the earliest with derates (flat clock check on the sign-off netlists, run 18).
 
 The chip's tree must balance the ``clk`` pin as a sink with the mean in the table, because the
-port budgets below count from that mean (3.797 ns at slow, 2.418 ns typical, 1.662 ns fast), and
+port budgets below count from that mean (3.794 ns at slow, 2.417 ns typical, 1.661 ns fast), and
 the ``hclk`` pin likewise. A tree builder that takes the views' clock-tree-path arcs as the
 macro's insertion would aim up to 0.7 ns early at the slow corner, so the pin's insertion should
 be set by hand. The means come from sign-off's own extraction (maximum RC at slow).
 
 The registers on port paths sit within 0.5 ns of the mean: sign-off read a port-register skew of
-0.317 ns for run 17. The output register is clocked 0.2 ns after the mean on purpose, to give
+0.320 ns for run 18. The output register is clocked 0.2 ns after the mean on purpose, to give
 ``bo_ready`` room to its clock gate, and that is inside this figure.
 
 Port budgets
@@ -364,7 +364,7 @@ for the sample inputs (45%), 26 ns for the beam port (65%), and 16 ns for the AH
 pin to its reset synchronizer and has no hold requirement. Every output comes from a register,
 except ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, which pass the response multiplexer,
 and ``scan_out``. At the beam port run 11's sign-off left 0.373 ns of output setup slack at slow
-(``bo_data[67]``) and 0.198 ns of output hold slack at fast (``bo_valid``). In run 17
+(``bo_data[67]``) and 0.198 ns of output hold slack at fast (``bo_valid``). In run 18
 ``bo_ready`` itself misses its budget inside the macro (see Open items).
 
 Resets
@@ -466,10 +466,10 @@ part of this share.
      - 2.0%
      - 1.222%
      - 1.291%
-     - core run 17, sign-off at b458613
+     - core run 18, release build sign-off
 
-The worst drop is 15.5 mV on ``VSS`` at ``u_tile2``, with 240.7 mW drawn at the typical corner on
-the bench's workload (run 17 sign-off). The tile row's figures are its first run's; its third run
+The worst drop is 15.5 mV on ``VSS`` at ``u_tile2``, with 240.8 mW drawn at the typical corner on
+the bench's workload (run 18 sign-off). The tile row's figures are its first run's; its third run
 reads 0.150% at worst. The two levels use 1.53% together at worst.
 
 Layers and the macro's edge
@@ -481,7 +481,7 @@ the macro leaves no layer free above it, and the chip routes around it.
 
 The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run
 side by side for more than 50 um, in straps and rings too. Inside the macro every TopMetal2 line
-is 4.8 um wide, so the rule does not arise there (``make check-tm2`` on run 17's GDS). At the edge:
+is 4.8 um wide, so the rule does not arise there (``make check-tm2`` on run 18's GDS). At the edge:
 
 - The outermost level straps lie 17.76 um inside the south edge (``VSS``) and 13.98 um inside the
   north edge (``VDD``), so a chip line of any width outside the outline clears them.
@@ -537,7 +537,7 @@ Scan replaces every flop, and the chains run one clock domain each. ``scan_en`` 
      - 92
      - the AHB slave
 
-The 17,590 flops were flushed through all six chains on run 17's final database
+The 17,590 flops were flushed through all six chains on run 18's final database
 (``make check-scan-core``). Chain 4 is the longest, so a load takes 4,694 shift cycles.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz, and ``rst_n`` and
@@ -554,22 +554,23 @@ through the beam stream. Scan does not cover the SRAM arrays.
 Open items
 ----------
 
-The macro is not signed off. Run 17's sign-off (b458613) ends ``SIGNOFF OPEN`` on these items,
-which stand in ``signoff/pending``:
+The macro is not signed off. Run 18's sign-off in the release 1.0 build ends ``SIGNOFF OPEN`` on
+these items, which stand in ``signoff/pending``:
 
-- Setup at the slow corner misses by 0.104 ns on 17 endpoints, all ``bo_ready`` into the output
-  buffer's read-address and drain registers, and hold at the fast corner by 0.011 ns on
-  ``bo_ready`` into one output SRAM's enable. Both are inside the macro, behind the
-  ``bo_ready`` budget of 4.64 ns. Setup is met at the fast corner.
+- Setup at the slow corner misses by 0.121 ns on 5 endpoints: ``bo_ready`` into output SRAM 0's
+  two enables and the output register's clock gate, one beam byte of the combiner and one half
+  word read from weight SRAM 1. Hold at the fast corner misses by 0.025 ns on ``bo_ready`` into
+  output SRAM 1 low's enable. All are inside the macro; those from ``bo_ready`` lie behind its
+  budget of 4.64 ns. Setup is met at the fast corner.
 - The die is 6,452,732 um2 against a goal of at most 6,040,000 um2, and the core's utilization is
   38.1% of its free area against 52%. The aspect of 1.65 meets the target.
 
-Port-register skew (0.317 ns), clock-pin slew and the antenna rule pass in run 17.
+Port-register skew (0.320 ns), clock-pin slew and the antenna rule pass in run 18.
 
-Flat timing across both levels (``make check-flat-timing`` on run 17's sign-off netlists) meets
-setup and hold on every path through the tile boundary. It misses the core's own ``bo_ready``
-paths (setup -0.210 ns at slow, hold -2 ps at fast).
+Flat timing across both levels (``make check-flat-timing`` on run 18's sign-off netlists) meets
+setup and hold on every path through the tile boundary. It misses the core's own paths (setup
+-0.228 ns at slow, hold -4 ps at fast).
 
-The stricter antenna deck passes on the tile's GDS with no ratio above 200. On run 17's core GDS
-it finds 9 nets above 200 and 2 above 220, the worst at 260.3 on Metal4 inside weight SRAM 3
+The stricter antenna deck passes on the tile's GDS with no ratio above 200. On run 18's core GDS
+it finds 9 nets above 200 and 3 above 220, the worst at 260.3 on Metal4 inside weight SRAM 3
 near its pin row, and these are open (``runs/antenna_strict.rst``).

@@ -7,6 +7,10 @@ parasitics are placement estimates. After the clock tree the clocks are propagat
 at the fast corner where it is given. Sign-off figures are from extracted parasitics. The record
 of each run is in the file named in the last column.
 
+``core_final.png`` is drawn by ``flow/core/image.py`` from the release 1.0 build's
+``build/gsbf_core/6_final.def``, with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the SRAM's LEF
+and the tile's abstract) set as in the ``image-core`` target.
+
 .. list-table::
    :header-rows: 1
 
@@ -444,3 +448,16 @@ of each run is in the file named in the last column.
      - 0
      - 668,897 routed
      - ``core_route.rst``
+   * - core
+     - run 18, release 1.0: clean-checkout build by ``make signoff``
+     - e8be832 (flow of cb22761)
+     - both levels, hand-off, both sign-offs and the own checks (tile SIGNOFF PASS; core SIGNOFF
+       OPEN on slack and goals, ``record`` passing); ``--release``: tile PASS, core FAIL on slack
+       and goals
+     - -0.121 (sign-off)
+     - -0.336
+     - -0.025 (fast, sign-off)
+     - 0
+     - 0
+     - 668,897 routed
+     - ``release.rst``

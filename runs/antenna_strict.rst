@@ -245,3 +245,27 @@ would be the fix; it was not tried.
      - 2
      - 260.3 (Ant.b, Metal4)
      - ANTENNA FAIL
+
+Core run 18, release 1.0 build
+------------------------------
+
+The deck ran on run 18's GDS twice: in the development build (1,077 s at two threads) and in
+release 1.0's ``make signoff``, on a database byte-identical to it. It finds nine nets above 200
+and three above 220, all on Metal4: 260.3 and 227.3 are run 17's two gates inside weight SRAM 3,
+and 246.6 at (3,170.8, 416.2) um lies inside output SRAM 1 low (placed at x 3,127 to 3,246 um,
+pins facing west), at the height of its control pins. The other six are at 201.2 to 208.8. The check fails, and the item stands in the pending
+list; the repair margin for SRAM inputs was not tried in this run either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - above 200
+     - above 220
+     - worst
+     - verdict
+   * - core, run 18
+     - 9
+     - 3
+     - 260.3 (Ant.b, Metal4)
+     - ANTENNA FAIL

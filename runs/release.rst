@@ -1,5 +1,81 @@
-Clean-checkout build of 3cb9021
-===============================
+Release 1.0: clean-checkout build
+=================================
+
+``make signoff`` ran once, with ``SIGNOFF_JOBS=10`` and the flow's pinned thread counts, into an
+empty build folder from a clone of main, from 01:54 to 05:24. It ended ``make signoff: 3 failed:
+check-flat-timing check-views check-antenna-core``, the three own checks that stand in
+``signoff/pending``.
+
+The clone was made at cb22761, the last change to any file that the flow, the checks or
+sign-off read as an input of the build. At 02:17, while the tile's detailed routing ran and
+before any step had read them, it was fast-forwarded to e8be832, which changes only ``runs/``
+(the recorded figures of run 18's development sign-off) and the text of ``signoff/pending``. The
+commits after e8be832 change records and documents, the texts of pending rows, and add one own
+check (``make check-random-starts``) that ``make signoff`` does not run. Release 1.0 is the
+commit that records this run; its README and ``runs/signoff.csv`` come from it.
+
+The build is byte-identical to the development build of run 18 wherever compared: the tile's
+final database, and the core's placement, tree, routed, ECO and final databases
+(``3_place.def``, ``4_cts.odb``, ``5_2_route.odb``, ``6_final.odb``) and its route, ECO and final
+reports. Sign-off therefore read the figures recorded at e8be832, and its ``record`` check
+passed.
+
+.. list-table:: Steps of ``make signoff``
+   :header-rows: 1
+
+   * - step
+     - result
+     - finished
+   * - tile layout (``make tile``)
+     - passed
+     - 02:56
+   * - core layout (``make core``)
+     - passed
+     - 04:06
+   * - hand-off views (``make handoff``)
+     - passed
+     - 04:09
+   * - tile sign-off
+     - ``SIGNOFF PASS``, 28 checks, setup +0.071 ns, hold +0.044 ns, IR 0.150%
+     - 04:19
+   * - core sign-off
+     - ``SIGNOFF OPEN``: open slack (setup -0.121 ns on 5 endpoints, hold -0.025 ns on one) and
+       goals (die area); 28 checks pass, ``record`` among them
+     - 04:43
+   * - check-bu3, check-latency, check-xprop, check-floorplan (38 pass, utilization listed as
+       pending), check-scan-tile (2 chains, 3,201 flops), check-scan-core (6 chains, 17,590 flops),
+       check-clocks, check-tm2 (core)
+     - passed
+     -
+   * - check-flat-timing
+     - failed: setup -0.228 ns (slow), hold -0.004 ns (fast, both modes), the core's own paths;
+       every path through the tile boundary meets
+     -
+   * - check-views
+     - failed: one row, slow, ideal clocks, ``bo_*`` inputs, hold, view 58 ps below the layout
+     -
+   * - strict antenna deck, tile
+     - passed, no net above 200
+     -
+   * - strict antenna deck, core
+     - failed: 9 nets above 200, 3 above 220, worst 260.3 (Metal4)
+     - 05:24
+
+The lock comparison was not applicable in either sign-off, since the clone's folder has no
+parent with the specification's lock; the development sign-offs in the project's own folder
+compare it and pass.
+
+``signoff run --release`` on this build, each level in its own output folder, the tile's beside
+the core's sign-off and the core's beside the own checks::
+
+    SIGNOFF PASS gsbf_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL gsbf_core (not signed off): 28 passed; failed: slack, goals; not applicable: lock, frozen, rebuilt, faults
+
+At the release bars the tile passes. The core fails on exactly its two open items, slack and the die-area goal,
+each of which stands in ``signoff/pending``; no bookkeeping item fails.
+
+Earlier candidate: clean-checkout build of 3cb9021
+==================================================
 
 ``make signoff`` ran once on a clean checkout of 3cb9021 into an empty build folder, with
 ``SIGNOFF_JOBS=6`` and the flow's pinned thread counts, beside the development runs of the same
