@@ -1,5 +1,5 @@
 # OWN CHECKS ON THE RTL AND LAYOUT
-CHECKS_DIR := build/checks1
+DESIGN_CHECKS_DIR := build/checks1
 GDS ?= $(CORE_DIR)/6_final.gds
 TOP ?= gsbf_core
 
@@ -7,41 +7,41 @@ TOP ?= gsbf_core
 
 # LATENCY
 check-latency:
-	@env OUT=$(CHECKS_DIR)/latency RTL="$(RTL)" bash checks/latency.sh
+	@env OUT=$(DESIGN_CHECKS_DIR)/latency RTL="$(RTL)" bash checks/latency.sh
 
 # Four more write stages must break the 15-cycle limit, and a run without enable must find
 # nothing to measure.
 check-latency-bad:
-	@if env OUT=$(CHECKS_DIR)/latency_stages RTL="$(RTL)" EXTRA_STAGES=4 bash checks/latency.sh; then \
+	@if env OUT=$(DESIGN_CHECKS_DIR)/latency_stages RTL="$(RTL)" EXTRA_STAGES=4 bash checks/latency.sh; then \
 	  echo "check-latency passed a design with four more stages"; exit 1; fi
-	@grep -q "^LATENCY FAIL: 16 cycles" $(CHECKS_DIR)/latency_stages/latency.log
-	@if env OUT=$(CHECKS_DIR)/latency_idle RTL="$(RTL)" PLUSARGS=+no_enable bash checks/latency.sh; then \
+	@grep -q "^LATENCY FAIL: 16 cycles" $(DESIGN_CHECKS_DIR)/latency_stages/latency.log
+	@if env OUT=$(DESIGN_CHECKS_DIR)/latency_idle RTL="$(RTL)" PLUSARGS=+no_enable bash checks/latency.sh; then \
 	  echo "check-latency passed a run without frames"; exit 1; fi
-	@grep -q "^LATENCY FAIL: nothing measured" $(CHECKS_DIR)/latency_idle/latency.log
+	@grep -q "^LATENCY FAIL: nothing measured" $(DESIGN_CHECKS_DIR)/latency_idle/latency.log
 	@echo "check-latency-bad: both bad inputs failed as they should"
 
 # FOUR-STATE RESET
 check-xprop:
-	@env OUT=$(CHECKS_DIR)/xprop bash checks/xprop.sh
+	@env OUT=$(DESIGN_CHECKS_DIR)/xprop bash checks/xprop.sh
 
 # The bo_valid flop without its reset must show up as unknown.
 check-xprop-bad:
-	@if env OUT=$(CHECKS_DIR)/xprop_unreset UNRESET=u_out_buffer.bo_valid_reg bash checks/xprop.sh; then \
+	@if env OUT=$(DESIGN_CHECKS_DIR)/xprop_unreset UNRESET=u_out_buffer.bo_valid_reg bash checks/xprop.sh; then \
 	  echo "check-xprop passed a netlist with an unreset bo_valid"; exit 1; fi
-	@grep -q "^UNKNOWN bo_valid" $(CHECKS_DIR)/xprop_unreset/xprop.log
+	@grep -q "^UNKNOWN bo_valid" $(DESIGN_CHECKS_DIR)/xprop_unreset/xprop.log
 	@echo "check-xprop-bad: the unreset flop failed as it should"
 
 # OUTPUT BUFFER ENABLES
 # The held enable terms against the terms that they stand for, proven by induction.
 .PHONY: check-enables check-enables-bad
 check-enables:
-	@env OUT=$(CHECKS_DIR)/enables PLATFORM_DIR=$(PLATFORM_DIR) bash checks/enable_invariant.sh
+	@env OUT=$(DESIGN_CHECKS_DIR)/enables PLATFORM_DIR=$(PLATFORM_DIR) bash checks/enable_invariant.sh
 
 # A copy whose high SRAMs' held term takes the low SRAMs' write must fail.
 check-enables-bad:
-	@if env OUT=$(CHECKS_DIR)/enables_bad PLATFORM_DIR=$(PLATFORM_DIR) BAD=1 bash checks/enable_invariant.sh; then \
+	@if env OUT=$(DESIGN_CHECKS_DIR)/enables_bad PLATFORM_DIR=$(PLATFORM_DIR) BAD=1 bash checks/enable_invariant.sh; then \
 	  echo "check-enables passed a wrong held term"; exit 1; fi
-	@grep -q "^Reached maximum number of time steps -> proof failed\|^Induction step failed" $(CHECKS_DIR)/enables_bad/proof.log
+	@grep -q "^Reached maximum number of time steps -> proof failed\|^Induction step failed" $(DESIGN_CHECKS_DIR)/enables_bad/proof.log
 	@echo "check-enables-bad: the wrong held term failed as it should"
 
 # TOPMETAL2 SPACING
@@ -51,12 +51,12 @@ check-tm2:
 
 # tm2_good keeps TM2.bR at its limits and every tm2_bad_* cell breaks it once.
 check-tm2-bad:
-	@mkdir -p $(CHECKS_DIR)/tm2
-	@cells="$$($(PYTHON) tests/cases/tm2_spacing/make_gds.py $(CHECKS_DIR)/tm2/tm2_lines.gds)" || exit 1; \
+	@mkdir -p $(DESIGN_CHECKS_DIR)/tm2
+	@cells="$$($(PYTHON) tests/cases/tm2_spacing/make_gds.py $(DESIGN_CHECKS_DIR)/tm2/tm2_lines.gds)" || exit 1; \
 	for cell in $$cells; do \
-	  $(PYTHON) checks/tm2_spacing.py $(CHECKS_DIR)/tm2/tm2_lines.gds $$cell > $(CHECKS_DIR)/tm2/$$cell.log; \
+	  $(PYTHON) checks/tm2_spacing.py $(DESIGN_CHECKS_DIR)/tm2/tm2_lines.gds $$cell > $(DESIGN_CHECKS_DIR)/tm2/$$cell.log; \
 	  status=$$?; \
-	  verdict=$$(tail -1 $(CHECKS_DIR)/tm2/$$cell.log); \
+	  verdict=$$(tail -1 $(DESIGN_CHECKS_DIR)/tm2/$$cell.log); \
 	  echo "$$cell: $$verdict"; \
 	  case $$cell:$$status:$$verdict in \
 	    "tm2_good:0:TM2 PASS" | tm2_bad_*:1:"TM2 FAIL: "*" TM2.bR violations") ;; \
