@@ -2139,6 +2139,8 @@ module gsbf_tb;
   endtask
 
   // POINTING SWITCHES
+  int arms_late = 0;
+  int arms_on_time = 0;
   int due_early = 0;
   int due_late = 0;
 
@@ -2211,15 +2213,19 @@ module gsbf_tb;
     // ARM TOO LATE FOR THE LOAD
     // The count is set a few slots past the one expected when the arm
     // lands, with samples flowing, so some trials see the count pass during
-    // the load.
+    // the load. Each offset is tried twice, the second time one hclk period
+    // later, so that the arm meets the slots at another phase.
     stream_spacing = 3;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 10; k++) begin
       longint count;
       longint issued;
+      logic [31:0] value;
       resume_samples();
+      if (k % 2 == 1)
+        @(posedge hclk);
       reg_write(ADDR_NEXT_POINTING, 1 + k % 3);
       reg_write(ADDR_SWITCH_HI, 0);
-      count = slot_count + 6 + k;
+      count = slot_count + 6 + k / 2;
       reg_write(ADDR_SWITCH_LO, count[31:0]);
       issued = slot_count;
       reg_write(ADDR_CTRL, 32'h3);
@@ -2227,10 +2233,17 @@ module gsbf_tb;
       wait_slots(30);
       wait_collapse();
       pause_samples();
-      reg_check(ADDR_STATUS);
-      $display("pointing: armed for slot %0d while slot %0d issued, late %0d", count, issued, active_late());
+      reg_read(ADDR_STATUS, value);
+      if (value[10])
+        arms_late++;
+      else
+        arms_on_time++;
+      $display("pointing: armed for slot %0d while slot %0d issued, late %0d", count, issued, value[10]);
     end
     stream_spacing = 0;
+    $display("pointing: arms for the load switched late %0d times, on time %0d times", arms_late, arms_on_time);
+    if (arms_late == 0 || arms_on_time == 0)
+      fail("bench: the late arms did not straddle the end of the pointing load");
 
     // ARM IN THE CYCLE IN WHICH THE PREVIOUS SWITCH IS DUE
     for (int k = 2; k < 40; k++) begin
