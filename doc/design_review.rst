@@ -104,8 +104,11 @@ Limits, errors and mode changes
      - Arming copies the next pointing and the switch count. Comparison and load use the copy, and
        arming again restarts the load.
      - ``pointing``: registers rewritten while armed, a second arm while armed and staged, count
-       already past, arms swept late against the switch (the trials are printed, and none is
-       required to land inside the load). A re-arm during the four-cycle load cannot reach the
+       already past, arms swept late against the switch (ten trials, which must end both late
+       and on time by STATUS). A probe outside the bench put three of the ten with the count
+       passing during the load, 2 to 5 cycles after the arm; the bench itself cannot tell those
+       from a count already past, and the six trials before f3df025 reached none of them. A
+       re-arm during the four-cycle load cannot reach the
        core, since the next AHB access arrives more than ten ``clk`` cycles after an arm
        (Gingersnap-BF interface, Pointings), and no run reaches it.
    * - LE-6
