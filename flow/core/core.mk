@@ -320,16 +320,19 @@ eco-core: extract-core
 # Setup and hold repair again on the extraction of the first ECO's routed result, and delay
 # cells in front of the macro pins that hold repair leaves short (reasons in eco_final.tcl).
 CORE_ECO_HOLD_PINS := u_out_buffer.u_sram*.u_macro/A_MEN
-# Hold cell and an allowance for its delay at the slow corner (ns). In run 19 a
-# sg13g2_dlygate4sd1_1 gave 0.077 ns at the fast corner for 0.26 ns at the slow one, and the two
-# in front of SRAM 1 low's enable left flat timing 14 ps short; a sg13g2_buf_1 gives about
-# 0.04 ns for 0.09 ns (Liberty, small load), so the same hold costs less than half the setup.
+# Hold cell, and the hold that one gains at the fast corner and the setup that it costs at the
+# slow one once routed (ns). Run 20's cells read 0.038 to 0.050 ns and 0.104 to 0.141 ns, run
+# 19's 0.048 to 0.054 and 0.122 to 0.133. A sg13g2_dlygate4sd1_1 gave 0.077 ns for 0.26 ns in
+# run 19, so the same hold cost more setup.
 CORE_ECO_HOLD_CELL := sg13g2_buf_1
-CORE_ECO_HOLD_CELL_SLOW := 0.12
+CORE_ECO_HOLD_CELL_FAST := 0.040
+CORE_ECO_HOLD_CELL_SLOW := 0.125
 CORE_ECO_HOLD_CELLS_MAX := 8
-# Hold margin at those pins (ns, flow's extraction): sign-off read their hold 0.02 ns below the
-# flow in run 19, and flat timing their setup 0.106 ns below it (reason in eco_final.tcl).
+# Margins at those pins on the flow's extraction (ns). Sign-off read their hold up to 0.02 ns
+# either side of the flow in run 19 and their setup up to 0.053 ns below it, and flat timing
+# counts bo_ready from the mean over the tiles' registers too, 0.018 ns later in run 20.
 CORE_ECO_HOLD_PIN_MARGIN := 0.025
+CORE_ECO_HOLD_SETUP_MARGIN := 0.08
 
 extract-eco-core: eco-core
 	$(STAGE) extract_eco $(CORE_DIR) "$(foreach corner,slow fast,$(CORE_DIR)/5_3_eco_$(corner).spef)" \
@@ -345,7 +348,8 @@ eco-final-core: extract-eco-core
 	  ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) ECO_REPAIR_PASSES=$(CORE_ECO_REPAIR_PASSES) \
 	  ECO_HOLD_PINS="$(CORE_ECO_HOLD_PINS)" ECO_HOLD_CELL=$(CORE_ECO_HOLD_CELL) \
 	  ECO_HOLD_CELL_SLOW=$(CORE_ECO_HOLD_CELL_SLOW) ECO_HOLD_CELLS_MAX=$(CORE_ECO_HOLD_CELLS_MAX) \
-	  ECO_HOLD_PIN_MARGIN=$(CORE_ECO_HOLD_PIN_MARGIN) \
+	  ECO_HOLD_CELL_FAST=$(CORE_ECO_HOLD_CELL_FAST) ECO_HOLD_PIN_MARGIN=$(CORE_ECO_HOLD_PIN_MARGIN) \
+	  ECO_HOLD_SETUP_MARGIN=$(CORE_ECO_HOLD_SETUP_MARGIN) \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco_final.tcl
 

@@ -37,47 +37,58 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 
 # HOLD AT MACRO PINS
 # repair_timing -hold leaves some macro input pins short of hold (RSZ-0064) although their
-# setup has room: in run 19 bo_ready reached the output SRAMs' enables through one a21o, since
-# the RTL holds every other term in a register, and the first ECO left them at -0.026 to
-# -0.085 ns at the fast corner by its own extraction while their setup had 0.41 to 0.60 ns to
-# spare. Each pin named by ECO_HOLD_PINS gets delay cells (ECO_HOLD_CELL) in front of it, one at
-# a time beside the pin, while its hold slack is below ECO_HOLD_PIN_MARGIN and its setup slack is
-# above ECO_SETUP_MARGIN plus ECO_HOLD_CELL_SLOW, an allowance for one cell's delay at the slow
-# corner. These pins have a window, not a budget: bo_ready may change from the mean clock edge
-# to 4.64 ns after it, and every hold cell costs setup. Flat timing counts that edge from the
-# mean over the tiles' registers too, which lies later, and in run 19 it read the enables'
-# setup 0.106 ns below the flow's figure, so the pins get a hold margin of their own below
-# HOLD_MARGIN.
+# setup has room: bo_ready reaches the output SRAMs' enables through one a21o, since the RTL
+# holds every other term in a register. These pins have a window, not a budget: bo_ready may
+# change from the mean clock edge to 4.64 ns after it, and every hold cell costs setup. The
+# count of cells in front of each pin named by ECO_HOLD_PINS is chosen from its slacks before
+# any is added, which rest on the first ECO's extraction, and from the delay of a routed cell:
+# ECO_HOLD_CELL_FAST of hold gained and ECO_HOLD_CELL_SLOW of setup lost. Timing the new cells
+# on placement estimates read run 20's enables 0.07 ns short on hold and 0.24 ns long on setup.
+# The count is the smallest that meets ECO_HOLD_PIN_MARGIN, or, where the window is too narrow
+# for both margins, the one that leaves the larger of the two shortfalls smallest.
 set hold_master [[ord::get_db] findMaster $::env(ECO_HOLD_CELL)]
+set gain $::env(ECO_HOLD_CELL_FAST)
+set cost $::env(ECO_HOLD_CELL_SLOW)
+set hold_margin $::env(ECO_HOLD_PIN_MARGIN)
+set setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 set hold_cells 0
 set hold_lines {}
 foreach pin [get_pins $::env(ECO_HOLD_PINS)] {
   set pin_name [get_full_name $pin]
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+
+  # count
   set count 0
-  while 1 {
-    set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if {$hold >= $::env(ECO_HOLD_PIN_MARGIN) ||
-        $setup < $::env(ECO_SETUP_MARGIN) + $::env(ECO_HOLD_CELL_SLOW) ||
-        $count == $::env(ECO_HOLD_CELLS_MAX)} {
+  set best [expr {min($hold - $hold_margin, $setup - $setup_margin)}]
+  for {set n 1} {$n <= $::env(ECO_HOLD_CELLS_MAX)} {incr n} {
+    if {$hold + ($n - 1) * $gain >= $hold_margin} {
       break
     }
+    set floor [expr {min($hold + $n * $gain - $hold_margin, $setup - $n * $cost - $setup_margin)}]
+    if {$floor > $best} {
+      set best $floor
+      set count $n
+    }
+  }
+
+  # cells, each beside the pin
+  for {set n 0} {$n < $count} {incr n} {
     set iterm [$block findITerm $pin_name]
     set feed [$iterm getNet]
     set name [string map {. _ / _ [ _ ] _} $pin_name]
-    set cell [odb::dbInst_create $block $hold_master holddelay_${name}_$count]
-    set net [odb::dbNet_create $block holdnet_${name}_$count]
+    set cell [odb::dbInst_create $block $hold_master holddelay_${name}_$n]
+    set net [odb::dbNet_create $block holdnet_${name}_$n]
     $iterm disconnect
     [$cell findITerm A] connect $feed
     [$cell findITerm X] connect $net
     $iterm connect $net
     $cell setLocation [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]
     $cell setPlacementStatus PLACED
-    incr count
     incr hold_cells
   }
-  lappend hold_lines [format "%s: %d delay cells, hold %.3f ns, setup %.3f ns" $pin_name $count \
-    [get_property $pin slack_min] [get_property $pin slack_max]]
+  lappend hold_lines [format "%s: %d cells, from hold %.3f and setup %.3f ns, expected %.3f and %.3f ns" \
+    $pin_name $count $hold $setup [expr {$hold + $count * $gain}] [expr {$setup - $count * $cost}]]
 }
 set_case_analysis 0 [get_ports scan_en]
 puts [join $hold_lines \n]
