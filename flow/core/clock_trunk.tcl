@@ -545,38 +545,24 @@ proc trunk::build_chain {name source path stages pads iterm master} {
   $iterm connect $previous
 }
 
-# A tile's insertion: the mean clock arrival at its registers, which flow/core/tile_views.tcl
-# writes beside each timing view from the same session. Its port budgets count from that mean.
-# Until run 19 the trunk took the middle of the view's two clock-tree-path arcs, the earliest and
-# the latest register, which lies 0.097 ns before the mean at the slow corner and 0.045 ns at the
-# fast one, since most of the tile's registers sit near the latest; flat timing then found the
-# tiles' registers 0.083 ns after the core's own at the slow corner.
+# A tile view's clock-tree-path arcs: the mean of its minimum and maximum rise.
 proc trunk::tile_insertion {libs corner} {
   foreach lib $libs {
-    if {![string match *gsbf_tile_${corner}.lib $lib]} {
+    if {![string match *gsbf_tile_${corner}*.lib $lib]} {
       continue
     }
-    set file [file join [file dirname $lib] gsbf_tile_${corner}_insertion.txt]
-    if {![file exists $file]} {
-      utl::error FLW 83 "no insertion file $file beside the tile's $corner view"
-    }
-    set channel [open $file]
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
     set values {}
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*(#|$)} $line]} {
-        continue
-      }
-      if {![regexp {^\s*([0-9]+\.[0-9]+)\s*$} $line -> value]} {
-        close $channel
-        utl::error FLW 120 "unparsed line in $file: $line"
-      }
+    foreach {match kind value} [regexp -all -inline \
+      {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text] {
       lappend values $value
     }
-    close $channel
-    if {[llength $values] != 1} {
-      utl::error FLW 121 "$file gives [llength $values] insertion values, not 1"
+    if {[llength $values] != 2} {
+      utl::error FLW 83 "the tile's $corner view $lib gives [llength $values] clock-tree-path rise values, not 2"
     }
-    return [lindex $values 0]
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
   }
   utl::error FLW 84 "no $corner view of the tile among $libs"
 }

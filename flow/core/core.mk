@@ -92,8 +92,7 @@ tile-views-core: cts-tile
 	  $(TILE_ENV) OUT_DIR=$(CORE_DIR) TILE_DATABASE=$(CORE_TILE_SOURCE) VIEW_DIR=$(CORE_TILE_VIEWS) \
 	  CORNER=slow VIEW=lef sh -c 'mkdir -p $(CORE_TILE_VIEWS) && $(OPENROAD) flow/core/tile_views.tcl'
 	@for corner in slow typ fast; do \
-	  bash flow/stage.sh tile_$$corner $(CORE_DIR) \
-	    "$(CORE_TILE_VIEWS)/gsbf_tile_$$corner.lib $(CORE_TILE_VIEWS)/gsbf_tile_$${corner}_insertion.txt" \
+	  bash flow/stage.sh tile_$$corner $(CORE_DIR) "$(CORE_TILE_VIEWS)/gsbf_tile_$$corner.lib" \
 	    "flow/core/tile_views.tcl $(TILE_INPUTS) $(LIB_TYP) $(LIB_FAST) $(CORE_TILE_SOURCE)" \
 	    $(TILE_ENV) OUT_DIR=$(CORE_DIR) TILE_DATABASE=$(CORE_TILE_SOURCE) VIEW_DIR=$(CORE_TILE_VIEWS) \
 	    CORNER=$$corner VIEW=lib $(OPENROAD) flow/core/tile_views.tcl || exit 1; \
@@ -211,9 +210,6 @@ CORE_SRAM_GATE_BUFFERS_MAX := 8
 CORE_BACK_ENV = $(CORE_ENV) \
   MACRO_LIBS_SLOW="$(CORE_SRAM_LIB_SLOW) $(CORE_TILE_VIEWS)/gsbf_tile_slow.lib" \
   MACRO_LIBS_FAST="$(CORE_SRAM_LIB_FAST) $(CORE_TILE_VIEWS)/gsbf_tile_fast.lib"
-# The trunk balances each tile by the mean clock arrival at its registers (clock_trunk.tcl).
-CORE_TILE_INSERTION = $(CORE_TILE_VIEWS)/gsbf_tile_slow_insertion.txt \
-  $(CORE_TILE_VIEWS)/gsbf_tile_fast_insertion.txt
 CORE_BACK_INPUTS = $(CORE_INPUTS) flow/core/corners.tcl $(LIB_FAST) $(CORE_SRAM_LIB_FAST) \
   $(CORE_TILE_VIEWS)/gsbf_tile_slow.lib $(CORE_TILE_VIEWS)/gsbf_tile_fast.lib
 
@@ -228,8 +224,7 @@ sram-view-fast-core:
 
 cts-core: place-core sram-view-fast-core
 	$(STAGE) cts $(CORE_DIR) "$(CORE_DIR)/4_cts.odb $(CORE_DIR)/reports/cts_summary.txt" \
-	  "flow/core/cts.tcl flow/core/clock_trunk.tcl $(CORE_BACK_INPUTS) $(CORE_TILE_INSERTION) \
-	  $(CORE_DIR)/3_place.odb" \
+	  "flow/core/cts.tcl flow/core/clock_trunk.tcl $(CORE_BACK_INPUTS) $(CORE_DIR)/3_place.odb" \
 	  $(CORE_BACK_ENV) CTS_CLUSTER_SIZE=$(CORE_CTS_CLUSTER_SIZE) \
 	  CTS_CLUSTER_DIAMETER=$(CORE_CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CORE_CTS_BUF_DISTANCE) \
 	  CTS_LEAF_REACH=$(CORE_CTS_LEAF_REACH) CTS_CLK_REACH=$(CORE_CTS_CLK_REACH) \

@@ -24,13 +24,3 @@ read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 write_timing_model -library_name gsbf_tile_$corner -cell_name gsbf_tile $views/gsbf_tile_$corner.lib
-
-# INSERTION
-# The tile's port budgets count from the mean clock arrival at its registers (its SDC), so the
-# core's trunk balances each tile by that mean. The view's clock-tree-path arcs give only the
-# earliest and the latest register: on run 19's tile at the slow corner 1.283 and 1.592 ns, whose
-# middle, which the trunk took until then, lies 0.097 ns before the mean of 1.534 ns.
-set channel [open $views/gsbf_tile_${corner}_insertion.txt w]
-puts $channel "# Written by flow/core/tile_views.tcl: mean clock arrival at the tile's registers, $corner corner, ns"
-puts $channel [format %.6f [mean_clock_arrival clk]]
-close $channel
