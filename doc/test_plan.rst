@@ -40,8 +40,9 @@ is given, and the seed also sets the phase of ``hclk`` against ``clk``.
    * - ``pointing``
      - switches on time with samples flowing, arming again and rewriting the registers while
        armed, a switch count moved through zero, a count already passed, the signed 48-bit
-       difference, arms too late for the load, an arm in the cycle of a due switch, and a weight
-       write right behind the arm (the old word must be staged)
+       difference, arms too late for the load (the sweep must end both late and on time), an
+       arm in the cycle of a due switch, and a weight write right behind the arm (the old word
+       must be staged)
      - LE-5, R2-3
    * - ``enable``
      - ``enable`` clear across a frame start, set mid-frame, cleared during a frame, and written
@@ -166,7 +167,8 @@ note: 108.568 ns for ``rst_n`` and for both together, 80 ns for ``hresetn``.
        bench run from three random starts and from all ones. The RTL bench, as sign-off builds
        it, ran from Verilator's random start (``+verilator+rand+reset+2``) at starts 1 to 8 for
        all 12 runs and 9 to 16 for ``workload``, ``datapath`` and ``stream`` on the RTL of
-       3cb9021 and again on the RTL of 07f5a04: 120 of 120 passed each time (``make check-random-starts``, with a ``-bad`` target). ``make check-xprop`` starts from unknown
+       3cb9021, again on the RTL of 07f5a04, and with the bench of f3df025: 120 of 120 passed
+       each time (``make check-random-starts``, with a ``-bad`` target). ``make check-xprop`` starts from unknown
        values.
    * - in each cycle of a transfer between the clocks
      - ``crossing``: each reset alone and both together at each ``clk`` edge of a write and of a

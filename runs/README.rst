@@ -7,8 +7,8 @@ parasitics are placement estimates. After the clock tree the clocks are propagat
 at the fast corner where it is given. Sign-off figures are from extracted parasitics. The record
 of each run is in the file named in the last column.
 
-``core_final.png`` is drawn by ``flow/core/image.py`` from the release 1.1 build's
-``build/gsbf_core/6_final.def``, with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the SRAM's LEF
+``core_final.png`` is drawn by ``flow/core/image.py`` from the release 1.2 build's
+``build/gsbf_core/6_final.def`` (the same picture, byte for byte, as the release 1.1 build's), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the SRAM's LEF
 and the tile's abstract) set as in the ``image-core`` target.
 
 .. list-table::
@@ -497,4 +497,41 @@ and the tile's abstract) set as in the ``image-core`` target.
      - 0
      - 0
      - 674,062 routed
+     - ``release.rst``
+   * - core
+     - run 20: the trunk balances each tile by its registers' mean clock arrival, development
+       build
+     - 5d3927d
+     - GDS and views; flow's final figures and flat timing on the flow's files only
+     - -0.134 (flow)
+     - -0.263
+     - +0.038 (fast, flow)
+     - 0
+     - 0
+     - not read
+     - ``core_route.rst``
+   * - core
+     - run 20b: run 20 with the hold cells at the SRAM enables counted from their slacks before
+       any is added
+     - 1999d66
+     - GDS and views; flow's final figures only
+     - -0.019 (flow)
+     - -0.050
+     - -0.006 (fast, flow)
+     - 0
+     - 0
+     - not read
+     - ``core_route.rst``
+   * - core
+     - run 21, release 1.2: run 19's database to the first ECO, second ECO with the new count
+     - badfe43
+     - both levels, hand-off, both sign-offs and the own checks (tile SIGNOFF PASS; core SIGNOFF
+       OPEN on goals, ``record`` passing; flat timing passes; strict antenna deck fails on the
+       core); ``--release``: see ``release.rst``
+     - +0.034 (sign-off)
+     - 0
+     - +0.021 (fast, sign-off)
+     - 0
+     - 0
+     - 674,048 routed
      - ``release.rst``

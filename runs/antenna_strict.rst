@@ -303,3 +303,43 @@ The tile's GDS passes again in the release 1.1 build, with no net above 200.
      - 0
      -
      - ANTENNA PASS
+
+Core run 21, release 1.2 build
+------------------------------
+
+The deck ran in release 1.2's ``make signoff`` (1,141 s at two threads) and found the same six
+nets as in run 19, since the second ECO touched none of them: 256.4 on Metal2 at
+(906.4, 1,505.5) um, then 208.0, 207.9 and 206.4 on Metal3 and Metal2 and 200.9 and 200.2 on
+Metal4. The check fails, and the item stands in the pending list. The tile's GDS passes again.
+
+We placed the worst gate in the tile's final database: it is ``hold3510``
+(``sg13g2_dlygate4sd3_1``), the first cell on ``bc_data[123]`` of ``u_tile1``. That net also
+carries the tile's input diode ``input_diode_27``, which the deck does not credit, so the diode
+joins the net only through a layer above Metal2. A probe outside the flow gave the tile's
+master in run 19's final core database the gate areas and metal areas of the hand-off LEF and
+ran the router's ``check_antennas``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile pins given
+     - router's verdict
+   * - nothing (the flow's abstract)
+     - 0 violations
+   * - gate, metal and diffusion areas
+     - 0 violations
+   * - gate and metal areas, no diffusion
+     - 11 nets, on Metal4 and Metal2 (202.6 to 291.5), none of them ``bc_data[123]``
+
+The router puts that pin's Metal2 ratio at 192.7 without the diode, against the deck's 256.4,
+so its repair would not reach the deck's net even with the tile's diodes left out.
+
+The core's own diode for that pin is there too, placed by the global-route stage beside every
+tile input (``tile_antenna_659`` at (894.2, 1,538.5) um), but the router joined it through
+Metal3. Run 21's wire for ``bc_data[123]`` leaves the tile pin on a Metal2 riser 104 um long
+(906.7 um, from y 1,535.0 to 1,639.4 um, 20.9 um2) up to a Metal3 run to the driver, and the
+diode's stub meets the riser only by Via2. Until Metal3 is made, the riser, the pin stub and the
+tile's own 6.5 um2 of Metal2 hang on the gate with no diode: 27.6 um2 over the gate's
+0.109 um2 is 253, near the deck's 256.4. A diode joined on Metal2 to the riser, or a riser on
+Metal4, would close it. Neither was tried, since each needs the core's second ECO and its
+sign-off run again.

@@ -1,3 +1,51 @@
+Release 1.2: run 19 with the new hold-cell count
+================================================
+
+Release 1.2 was built in release 1.1's folder: the same clone of main and its build folder, with
+``SIGNOFF_JOBS=10`` and the flow's pinned thread counts, on 2026-12-27. Each stage is redone only
+when its inputs' content changes, so the stages that the new commits leave alone were taken over
+from release 1.1.
+
+.. list-table:: Invocations after release 1.1's
+   :header-rows: 1
+
+   * - time
+     - command, commit
+     - what it built
+   * - about 12:03 to 12:09
+     - ``make core`` on a local branch whose tree equals badfe43's (main at 1999d66 with the trunk
+       change of 5d3927d reverted)
+     - the core's second ECO with the new hold-cell count and everything after it to the
+       core's views; every stage before the second ECO was up to date from release 1.1
+   * - 12:17 to 13:26
+     - ``make signoff`` at badfe43
+     - the hand-off files, both sign-offs and the own checks; every layout stage was up to date
+
+The commits after badfe43 change records, documents and pending texts only. The invocation ended
+``make signoff: 1 failed: check-antenna-core``.
+
+.. list-table:: Steps of ``make signoff``
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile sign-off
+     - ``SIGNOFF PASS``, 28 checks (lock not applicable in the clone's folder)
+   * - core sign-off
+     - ``SIGNOFF OPEN`` on ``goals`` (die area) alone, 29 checks pass, ``record`` among them
+       (against release 1.1's figures): setup +0.034 ns, hold +0.021 ns
+   * - check-bu3, check-latency, check-enables, check-xprop, check-floorplan (utilization listed as
+       pending), check-scan-tile (2 chains, 3,201 flops), check-scan-core (6 chains, 17,595 flops),
+       check-flat-timing (setup +0.034 ns, hold +0.027 ns), check-clocks, check-views, check-tm2
+       (core), strict antenna deck on the tile
+     - passed
+   * - strict antenna deck, core
+     - failed: 6 nets above 200, one above 220 (256.4, Metal2, behind ``u_tile1``'s
+       ``bc_data[123]``)
+
+The layout picture ``runs/core_final.png``, drawn from this build's final DEF, is the same file
+as release 1.1's.
+
 Release 1.1: clean-clone build of run 19
 ========================================
 
