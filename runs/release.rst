@@ -43,6 +43,19 @@ The commits after badfe43 change records, documents and pending texts only. The 
      - failed: 6 nets above 200, one above 220 (256.4, Metal2, behind ``u_tile1``'s
        ``bc_data[123]``)
 
+Then, on the same build and each with an output folder of its own, ``signoff run --record`` on
+the core (13:18 to 13:41) ended ``SIGNOFF OPEN`` on the die-area goal alone and wrote the
+figures that bf9a40f commits to ``runs/signoff.csv`` (hold +0.021 ns where release 1.1 had
++0.031 ns, the rest within rounding). With the clone at bf9a40f, ``signoff run --release`` ran
+on both levels::
+
+    SIGNOFF PASS gsbf_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL gsbf_core (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, rebuilt, faults
+
+At the release bars the tile passes, and the core fails on the die-area goal alone, which stands
+in ``signoff/pending``. The lock comparison is not applicable in the clone's folder; in the
+project's own folder ``signoff run --only lock`` passes on both levels at 1bf7122.
+
 The layout picture ``runs/core_final.png``, drawn from this build's final DEF, is the same file
 as release 1.1's.
 

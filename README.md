@@ -42,7 +42,7 @@ Earlier runs' figures are in the run records.
 | latency, sample to output SRAM | at most 15 cycles, the same every slot | 12 cycles for every slot | `make check-latency`, release build, badfe43 | met |
 | held output SRAM enable terms equal the full terms | proven | proven by induction, 5 registers | `make check-enables`, release build, badfe43 | met |
 | no unknown control output after reset | none | none | `make check-xprop`, release build, badfe43 | met |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock not applicable in a checkout outside the project's parent folder) | tile sign-off, release build, badfe43; first at 118892e with `--record` | met |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock not applicable in a checkout outside the project's parent folder), and at the release bars | tile sign-offs, release build, badfe43 and bf9a40f; first at 118892e with `--record` | met |
 | tile setup / hold | met | +0.071 ns (slow, func) / +0.044 ns (fast) | tile sign-off, release build, badfe43 | met |
 | tile static IR drop | 1.0% (the tile's share of 3%) | 0.150% | tile sign-off, release build, badfe43 | met |
 | tile clock skew at port registers | 0.3 ns | 0.278 ns | tile sign-off, release build, badfe43 | met |
@@ -51,7 +51,7 @@ Earlier runs' figures are in the run records.
 | history-region congestion | no GCell above 90% after global routing | worst 87.1% | `make congestion-tile`, third tall run | met |
 | tile scan chains flushed | every chain | 2 chains, 1,600 and 1,601 flops | `make check-scan-tile`, third tall run | met |
 | tile strict antenna deck | no ratio above 220 | no net above the limit | `make check-antenna-strict` on the tile's GDS | met |
-| core sign-off | SIGNOFF PASS | SIGNOFF OPEN: open goals (die area) under its pending row, 28 checks pass (`--record` run); `--release`: 29 pass, `record` among them, FAIL on goals alone | core sign-offs on the release build, badfe43 and a10ecad | open |
+| core sign-off | SIGNOFF PASS | SIGNOFF OPEN: open goals (die area) under its pending row, 29 checks pass, `record` among them; `--release`: 29 pass, FAIL on goals alone | core sign-offs on the release build, badfe43 and bf9a40f | open |
 | core setup, slow | met | +0.034 ns (weight SRAM 1 into a staged word) | core sign-off, release build, badfe43 | met |
 | core hold, every mode and corner | met | +0.021 ns (fast, both modes, `bo_ready` into output SRAM 1 high's enable) | core sign-off, release build, badfe43 | met |
 | core skew at port registers | 0.5 ns | 0.346 ns | core sign-off, release build, badfe43 | met |
