@@ -328,6 +328,9 @@ CORE_ECO_HOLD_CELLS_MAX := 8
 # counts bo_ready from the mean over the tiles' registers too, 0.018 ns later in run 20.
 CORE_ECO_HOLD_PIN_MARGIN := 0.025
 CORE_ECO_HOLD_SETUP_MARGIN := 0.08
+# Tile inputs that get a second antenna diode on the core's side (reason in eco_final.tcl):
+# the strict antenna deck's net above 220 in runs 19 and 21.
+CORE_ECO_DIODE_PINS := u_tile1/bc_data[123]
 
 extract-eco-core: eco-core
 	$(STAGE) extract_eco $(CORE_DIR) "$(foreach corner,slow fast,$(CORE_DIR)/5_3_eco_$(corner).spef)" \
@@ -344,7 +347,7 @@ eco-final-core: extract-eco-core
 	  ECO_HOLD_PINS="$(CORE_ECO_HOLD_PINS)" ECO_HOLD_CELL=$(CORE_ECO_HOLD_CELL) \
 	  ECO_HOLD_CELL_SLOW=$(CORE_ECO_HOLD_CELL_SLOW) ECO_HOLD_CELLS_MAX=$(CORE_ECO_HOLD_CELLS_MAX) \
 	  ECO_HOLD_CELL_FAST=$(CORE_ECO_HOLD_CELL_FAST) ECO_HOLD_PIN_MARGIN=$(CORE_ECO_HOLD_PIN_MARGIN) \
-	  ECO_HOLD_SETUP_MARGIN=$(CORE_ECO_HOLD_SETUP_MARGIN) \
+	  ECO_HOLD_SETUP_MARGIN=$(CORE_ECO_HOLD_SETUP_MARGIN) ECO_DIODE_PINS="$(CORE_ECO_DIODE_PINS)" \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco_final.tcl
 
