@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by readin
 through it. The covers of the OP, LE and R2 rows were read again against the bench code after
 core run 19 (every named bench run passes on its RTL; OP-3 and LE-5 were corrected to what the
 bench does; LE-5's sweep was made self-checking after that), and the BU rows' figures follow
-run 19, whose placement and global route run 21 keeps. A second reading of the plan added cases R2-1 to R2-4. Each row gives the failing case,
+run 19, whose placement and global route runs 21 and 22 keep. A second reading of the plan added cases R2-1 to R2-4. Each row gives the failing case,
 its severity, the fix now in the specification, and the testbench run or flow run that covers it.
 Testbench runs are named by their ``+test=`` value (``tb/gsbf_tb.sv``).
 
@@ -210,7 +210,7 @@ Second reading
        pin, so the insertion delay is not part of them. What remains is the skew of the port
        registers against that mean.
      - sign-off clocks check (port registers within 3% of the period or 500 ps of the mean) and
-       output slack after the clock tree; both pass on runs 19 and 21
+       output slack after the clock tree; both pass on runs 19, 21 and 22
    * - R2-3
      - An arm performed in the cycle in which the previous switch is due can lose either pointing.
      - minor

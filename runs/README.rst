@@ -7,8 +7,8 @@ parasitics are placement estimates. After the clock tree the clocks are propagat
 at the fast corner where it is given. Sign-off figures are from extracted parasitics. The record
 of each run is in the file named in the last column.
 
-``core_final.png`` is drawn by ``flow/core/image.py`` from the release 1.2 build's
-``build/gsbf_core/6_final.def`` (the same picture, byte for byte, as the release 1.1 build's), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the SRAM's LEF
+``core_final.png`` is drawn by ``flow/core/image.py`` from the release 1.3 build's
+``build/gsbf_core/6_final.def``, with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the SRAM's LEF
 and the tile's abstract) set as in the ``image-core`` target.
 
 .. list-table::
@@ -534,4 +534,17 @@ and the tile's abstract) set as in the ``image-core`` target.
      - 0
      - 0
      - 674,048 routed
+     - ``release.rst``
+   * - core
+     - run 22, release 1.3: run 21 with a second diode at one tile input
+     - 62b3f84 (in the release folder as 4635358, the same tree)
+     - both levels, hand-off, both sign-offs and the own checks (tile SIGNOFF PASS; core SIGNOFF
+       OPEN on goals, ``record`` passing; flat timing and both strict antenna decks pass);
+       ``--release``: see ``release.rst``
+     - +0.034 (sign-off)
+     - 0
+     - +0.022 (fast, sign-off)
+     - 0
+     - 0
+     - 674,053 routed
      - ``release.rst``

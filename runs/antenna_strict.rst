@@ -343,3 +343,36 @@ tile's own 6.5 um2 of Metal2 hang on the gate with no diode: 27.6 um2 over the g
 0.109 um2 is 253, near the deck's 256.4. A diode joined on Metal2 to the riser, or a riser on
 Metal4, would close it. Neither was tried, since each needs the core's second ECO and its
 sign-off run again.
+
+Core run 22, release 1.3 build
+------------------------------
+
+Run 22's second ECO puts a second diode beside ``u_tile1``'s ``bc_data[123]``, at the pin's x
+just outside the tile, and routes that net again (``runs/core_route.rst``, Run 22). A scratch run
+on run 21 with such a diode placed by hand had shown the way: the deck then found five nets above
+200 and none above 220. In run 22 the net leaves the pin on 1.8 um2 of Metal2 before it climbs
+to Metal3, against 21.1 um2 before.
+
+The deck ran on run 22's GDS twice, beside ``make signoff`` in a folder of its own (1,088 s at
+two threads) and as the last step of ``make signoff``. It finds five nets above 200 and none above
+220, so the check passes. They are run 21's other five, at the same places: 208.0 and 207.9 on
+Metal3, 206.4 on Metal2, 200.9 and 200.2 on Metal4. The tile's GDS passes again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - above 200
+     - above 220
+     - worst
+     - verdict
+   * - core, run 22 (release 1.3)
+     - 5
+     - 0
+     - 208.0 (Ant.b, Metal3)
+     - ANTENNA PASS
+   * - tile, release 1.3
+     - 0
+     - 0
+     -
+     - ANTENNA PASS

@@ -1,3 +1,47 @@
+Release 1.3: a second diode at one tile input
+=============================================
+
+Release 1.3 was built in the same folder as releases 1.1 and 1.2, with ``SIGNOFF_JOBS=10`` and
+the flow's pinned thread counts, on 2026-12-27. The clone was moved to 4635358, whose tree is
+that of 62b3f84 on main (the second ECO's diode at ``u_tile1``'s ``bc_data[123]``), and
+``make signoff`` ran once, from 14:16 to 15:31. It found every stage before the core's second
+ECO up to date and ran the second ECO and everything after it: core run 22
+(``runs/core_route.rst``). The commits after 62b3f84 change records, documents and pending texts
+only. The invocation ended ``make signoff: every step passed``; the core's ``SIGNOFF OPEN``
+counts as a passed step there, since its one miss stands in the pending list.
+
+.. list-table:: Steps of ``make signoff``
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile sign-off
+     - ``SIGNOFF PASS``, 28 checks (lock not applicable in the clone's folder)
+   * - core sign-off
+     - ``SIGNOFF OPEN`` on ``goals`` (die area) alone, 29 checks pass, ``record`` among them (against
+       release 1.2's figures): setup +0.034 ns, hold +0.022 ns
+   * - check-bu3, check-latency, check-enables, check-xprop, check-floorplan (utilization listed as
+       pending), check-scan-tile, check-scan-core, check-flat-timing, check-clocks, check-views,
+       check-tm2 (core), strict antenna deck on the tile
+     - passed (scan: 2 chains, 3,201 flops and 6 chains, 17,595 flops; flat timing setup +0.034 ns,
+       hold +0.027 ns)
+   * - strict antenna deck, core
+     - passed: 5 nets above 200, none above 220 (worst 208.0, Metal3)
+
+``signoff run --release`` ran on both levels of the same build, each with an output folder of
+its own. The core's first try started while ``make signoff`` was still writing the tile's
+sign-off folder, which the core's LVS reads. Its LVS check ended in an error for want of the
+tile's result, so that run was stopped and started again at 14:35, once the tile's sign-off had
+ended::
+
+    SIGNOFF PASS gsbf_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL gsbf_core (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, rebuilt, faults
+
+At the release bars the tile passes, and the core fails on the die-area goal alone, which stands
+in ``signoff/pending``. ``record`` passes against release 1.2's figures in ``runs/signoff.csv``
+(setup +0.034 ns and hold +0.022 ns against +0.034 and +0.021 ns), so they were not recorded
+again. The layout picture ``runs/core_final.png`` is drawn from this build's final DEF.
+
 Release 1.2: run 19 with the new hold-cell count
 ================================================
 
