@@ -138,3 +138,45 @@ design review, Floorplan review of the tall tile) found that holding the broadca
 the weight words away from their SRAMs, so the closure run (run 13) leaves them free. The three
 arrangements of this section and the band heights of the earlier one make three attempts at 52%,
 and ``core_utilization`` stays pending at the best routable figure.
+
+Arrangements not run
+--------------------
+
+The issue's other candidates were worked through on the floorplan script's arithmetic
+(``flow/core/floorplan.tcl``) and not run, since by that arithmetic none of them reaches the goal
+with the tile that signs off today. The figures below are that arithmetic, not layout results.
+
+- What the goal leaves. The die is the core plus 7.68 um of margin left and right and 7.56 um
+  above and below. At 6,040,000 um2 and today's width of 3,264 um the die may be 1,850.5 um high,
+  which leaves a north band of 179.5 um (core 1,835.4 um less the south band of 41.58 um, the
+  tile of 1,485.54 um and the weight row of 128.78 um). The row of four weight SRAMs
+  (3,217.92 um with halos) sets the least core width, 30.7 um under today's, and at that width
+  the band could be 197.1 um. The script's broadcast floor is 174.2 um (448 bits on Metal3 and
+  Metal5 at the router's derating, with a quarter more for the band's own wiring). The band
+  routes at 306 um, and 257 um overflowed in 7,208 GCells (``a5`` above).
+- The broadcast over the tiles on Metal5. The tiles block Metal2 to Metal4, so over a tile the
+  core has Metal5 alone, which runs east to west. A bit carried over the tiles would have to
+  leave the band southward in a tile channel, the west band or the combine band on Metal2 or
+  Metal4, and end on a tile pin open from above. A 29.76 um channel holds 62 vertical tracks on
+  each of Metal2 and Metal4, about 75 of them usable at the router's adjustments (0.65 and 0.15),
+  so the three channels and the west band give about 300 tracks against 448 bits, before the
+  clock trunk, the reset and the repeaters that already stand there. The channels would have
+  to widen by at least 60 um in total for the 148 missing tracks, and more for what stands there
+  now. The band would then hold the pointing logic, the weight SRAMs' pins and the AHB write
+  data without the broadcast; how little band that needs was not measured. With a band of
+  150 um and 90 um more width the die would be about 3,354 x 1,821 um, 6.11 mm2 (estimate). The
+  tile would need its broadcast pins open from above, on Metal4 inside its outline with no
+  obstruction over them, and a new sign-off, and the core a new closure. It was not run.
+- The output SRAMs in another place. Out of the east columns, the tile row with its west and
+  combine bands is 2,820.5 um wide, but the row of four weight SRAMs still needs 3,218 um, so
+  the core narrows by at most 30.7 um. The four output SRAMs would then need a second row of
+  their own (128.78 um and a band for their logic), which makes the die taller by more than it
+  gains in width.
+- A narrower, taller tile. Below 646 um of width the weight row sets the core's width, so a
+  narrower tile gains at most the same 30.7 um.
+
+At today's arrangement the goal leaves the band below the 257 um that overflowed, and moving the
+output SRAMs or narrowing the tile makes the die no smaller. Carrying the broadcast over the
+tiles comes nearest, by estimate still above the goal, and needs a new tile.
+The die-area goal and the utilization target therefore stay pending, limited by the broadcast's
+448 bits along the north band.
