@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by readin
 through it. The covers of the OP, LE and R2 rows were read again against the bench code after
 core run 19 (every named bench run passes on its RTL; OP-3 and LE-5 were corrected to what the
 bench does; LE-5's sweep was made self-checking after that), and the BU rows' figures follow
-run 19, whose placement and global route runs 21 and 22 keep. A second reading of the plan added cases R2-1 to R2-4. Each row gives the failing case,
+run 19, whose placement and global route runs 21 and 22 keep; release 1.4's ``make signoff``
+from an empty folder rebuilt run 22 byte for byte, so the rows' figures hold for a clean build. A second reading of the plan added cases R2-1 to R2-4. Each row gives the failing case,
 its severity, the fix now in the specification, and the testbench run or flow run that covers it.
 Testbench runs are named by their ``+test=`` value (``tb/gsbf_tb.sv``).
 

@@ -7,10 +7,11 @@ east edge and is loaded over AHB-Lite on its west edge. Its behaviour at the por
 the Gingersnap-BF interface note.
 
 The outline, the macros inside and the signal and supply pins are read from core run 14, which
-is built on the tall tile. Run 22, the build of release 1.3, is run 19 with its second ECO done
-again. It uses the same floorplan settings and tile outline, and its final DEF and hand-off LEF
-carry the same die, macros and pins. The clock, IR, scan and port slack figures below are run
-22's from the release 1.3 build's sign-off and the project's own checks on it. Open items gives
+is built on the tall tile. Run 22 is run 19 with its second ECO done again, first in release
+1.3's build and then, byte for byte the same, in release 1.4's, one ``make signoff`` from an
+empty folder at 69710b7. It uses the same floorplan settings and tile outline, and its final DEF
+and hand-off LEF carry the same die, macros and pins. The clock, IR, scan and port slack figures
+below are run 22's from the release 1.4 build's sign-off and the project's own checks on it. Open items gives
 the current state.
 
 The hand-off files are written by ``make handoff`` from the final databases:
@@ -267,10 +268,10 @@ region taps, the four tiles' clock pins and the eight SRAMs. ``hclk`` drives onl
 
 The timing views carry each clock's insertion as clock-tree-path arcs, read here from
 the hand-off views ``build/handoff/gsbf_core/gsbf_core_{slow,typ,fast}.lib``, written by
-``make handoff`` from run 22's final database in the release 1.3 build. The sign-off figures of
+``make handoff`` from run 22's final database in the release 1.4 build. The sign-off figures of
 the same database are given beside them.
 
-.. list-table:: Clock insertion, run 22, release 1.3 build (ns, rising edge)
+.. list-table:: Clock insertion, run 22, release 1.4 build (ns, rising edge)
    :header-rows: 1
 
    * - corner
@@ -302,7 +303,7 @@ OpenSTA's timing model writes the earliest and the latest sink that it reaches i
 arcs, which include the SRAMs' and the tiles' clock pins, without the latency inside a tile.
 Neither is the insertion of the core's own registers, which see 3.81 to 4.41 ns at the slow
 corner, 3.45 ns at the earliest with derates (flat clock check on the sign-off netlists, run 22,
-release 1.3 build).
+release 1.4 build).
 
 The chip's tree must balance the ``clk`` pin as a sink with the mean in the table, because the
 port budgets below count from that mean (3.853 ns at slow, 2.455 ns typical, 1.690 ns fast), and
@@ -311,7 +312,7 @@ macro's insertion would aim up to 0.7 ns early at the slow corner, so the pin's 
 be set by hand. The means come from sign-off's own extraction (maximum RC at slow).
 
 The registers on port paths sit within 0.5 ns of the mean: sign-off read a port-register skew of
-0.346 ns for run 22 in the release 1.3 build, at a register of ``bo_data[80]``. The output
+0.346 ns for run 22 in the release 1.4 build, at a register of ``bo_data[80]``. The output
 register is clocked 0.2 ns after the mean on purpose, to give ``bo_ready`` room to its clock gate,
 and that is inside this figure.
 
@@ -369,7 +370,7 @@ for the sample inputs (45%), 26 ns for the beam port (65%), and 16 ns for the AH
 ``rst_n`` and ``hresetn`` are asynchronous. Each is held to one core period (7.142 ns) from its
 pin to its reset synchronizer and has no hold requirement. Every output comes from a register,
 except ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, which pass the response multiplexer,
-and ``scan_out``. At the beam port run 22's sign-off (release 1.3 build) left 0.696 ns of output
+and ``scan_out``. At the beam port run 22's sign-off (release 1.4 build) left 0.696 ns of output
 setup slack at slow (``bo_data[64]``). Its worst output hold slack at fast is 0.202 ns on
 ``scan_out[4]``, so the beam outputs have at least that, and the report gives no figure of their
 own there. ``bo_ready`` meets its budget inside the macro in sign-off and in flat timing, with 0.022 ns of
@@ -474,11 +475,11 @@ part of this share.
      - 2.0%
      - 1.225%
      - 1.293%
-     - core run 22, release 1.3 build sign-off
+     - core run 22, release 1.4 build sign-off
 
 The worst drop is 15.5 mV on ``VSS`` at ``u_tile2``, with 242.3 mW drawn at the typical corner on
-the bench's workload (run 22 sign-off, release 1.3 build). The tile row's figures are its first
-run's. Its third run, and its sign-offs in the release 1.1 to 1.3 builds, read 0.150% at worst. The two
+the bench's workload (run 22 sign-off, release 1.4 build). The tile row's figures are its first
+run's. Its third run, and its sign-offs in the release 1.1 to 1.4 builds, read 0.150% at worst. The two
 levels use 1.53% together at worst.
 
 Layers and the macro's edge
@@ -491,7 +492,7 @@ the macro leaves no layer free above it, and the chip routes around it.
 The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run
 side by side for more than 50 um, in straps and rings too. Inside the macro every TopMetal2 line
 is 4.8 um wide, so the rule does not arise there (``make check-tm2`` on run 22's GDS in the
-release 1.3 build). At the edge:
+release 1.4 build). At the edge:
 
 - The outermost level straps lie 17.76 um inside the south edge (``VSS``) and 13.98 um inside the
   north edge (``VDD``), so a chip line of any width outside the outline clears them.
@@ -565,7 +566,7 @@ through the beam stream. Scan does not cover the SRAM arrays.
 Open items
 ----------
 
-The macro is not signed off. Run 22's sign-off in the release 1.3 build ends ``SIGNOFF OPEN`` on
+The macro is not signed off. Run 22's sign-off in the release 1.4 build ends ``SIGNOFF OPEN`` on
 the die-area goal only, which stands in ``signoff/pending``. Setup and hold are met in every mode
 and corner: setup by 0.034 ns at slow (weight SRAM 1's read data into the staged words) and hold
 by 0.022 ns at fast (``bo_ready`` into output SRAM 1 high's enable).

@@ -7,8 +7,8 @@ parasitics are placement estimates. After the clock tree the clocks are propagat
 at the fast corner where it is given. Sign-off figures are from extracted parasitics. The record
 of each run is in the file named in the last column.
 
-``core_final.png`` is drawn by ``flow/core/image.py`` from the release 1.3 build's
-``build/gsbf_core/6_final.def``, with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the SRAM's LEF
+``core_final.png`` is drawn by ``flow/core/image.py`` from the release 1.4 build's
+``build/gsbf_core/6_final.def`` (the same file as release 1.3's), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the SRAM's LEF
 and the tile's abstract) set as in the ``image-core`` target.
 
 .. list-table::
@@ -541,6 +541,20 @@ and the tile's abstract) set as in the ``image-core`` target.
      - both levels, hand-off, both sign-offs and the own checks (tile SIGNOFF PASS; core SIGNOFF
        OPEN on goals, ``record`` passing; flat timing and both strict antenna decks pass);
        ``--release``: see ``release.rst``
+     - +0.034 (sign-off)
+     - 0
+     - +0.022 (fast, sign-off)
+     - 0
+     - 0
+     - 674,053 routed
+     - ``release.rst``
+   * - both
+     - release 1.4: one ``make signoff`` from an empty folder, which rebuilt run 22 byte for byte
+     - 69710b7
+     - both levels, hand-off, both sign-offs and the own checks (tile SIGNOFF PASS; core SIGNOFF
+       OPEN on goals, lock and ``record`` passing; flat timing and both strict antenna decks
+       pass); ``--release``: tile PASS, core FAIL on goals alone; ``--record`` wrote
+       ``signoff.csv``
      - +0.034 (sign-off)
      - 0
      - +0.022 (fast, sign-off)

@@ -376,3 +376,11 @@ Metal3, 206.4 on Metal2, 200.9 and 200.2 on Metal4. The tile's GDS passes again.
      - 0
      -
      - ANTENNA PASS
+
+Release 1.4 build
+-----------------
+
+Release 1.4's ``make signoff`` from an empty folder at 69710b7 rebuilt run 22 byte for byte
+(``runs/release.rst``). The deck ran as its last step and gave the same five core nets, at the
+same places and ratios (208.0, 207.9, 206.4, 200.9 and 200.2), none above 220: ``ANTENNA PASS``.
+The tile's GDS passed with no net above the kit's limit.

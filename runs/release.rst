@@ -1,3 +1,57 @@
+Release 1.4: one make signoff from an empty folder
+==================================================
+
+Release 1.4 is one ``make signoff`` from a clean clone of main at 69710b7, in a folder of its
+own beside the project's, with an empty build folder, ``SIGNOFF_JOBS=10`` and the flow's pinned
+thread counts, on 2026-12-27 from 15:54:51 to 19:28:39 (3 h 34 min). Nothing was built in that
+folder before, and the clone was not moved during the run. The commits after 69710b7 change
+records and documents only. The invocation ended ``make signoff: every step passed``; the
+core's ``SIGNOFF OPEN`` counts as a passed step there, since its one miss stands in the pending
+list. Here the lock check applies and passes on both levels, where the earlier release folders
+gave it as not applicable.
+
+.. list-table:: Steps of ``make signoff``
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile layout, core layout, hand-off
+     - passed; the tile's history region at 87.1% worst after global routing
+   * - tile sign-off
+     - ``SIGNOFF PASS``, 29 checks, lock among them: setup +0.071 ns, hold +0.044 ns
+   * - core sign-off
+     - ``SIGNOFF OPEN`` on ``goals`` (die area) alone, 30 checks pass, lock and ``record``
+       among them (against release 1.2's figures): setup +0.034 ns, hold +0.022 ns
+   * - check-bu3, check-latency, check-enables, check-xprop, check-floorplan (38 pass, utilization
+       listed as pending), check-scan-tile, check-scan-core, check-flat-timing, check-clocks,
+       check-views, check-tm2 (core), strict antenna deck on the tile
+     - passed (scan: 6 core chains of 92 to 4,699 flops; flat timing setup +0.034 ns, hold
+       +0.027 ns, every path through the tile boundary meets; tile antenna: no net above the limit)
+   * - strict antenna deck, core
+     - passed: 5 nets above 200, none above 220 (worst 208.0, Metal3)
+
+The build repeats release 1.3's (core run 22, in release 1.1's folder) byte for byte: both
+synthesized netlists, every core database from the floorplan to ``6_final.odb``, the final DEF
+and netlist of both levels, the tile's placement and its timing views, and the core's LEF. The
+GDS and SPEF files differ in their date stamps alone. The core's timing views in its own build
+folder differ in 8 lines a corner, by 0.3 ps at most, written from identical inputs; the hand-off
+views (``build/handoff``) are the same in both builds. So core run 22's figures stand for a clean build
+as well, and this build is not given a run number of its own.
+
+After ``make signoff`` ended its core sign-off, four more runs ran on the same build, each with
+an output folder of its own: ``signoff run --release`` and ``signoff run --record`` on each
+level::
+
+    SIGNOFF PASS gsbf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL gsbf_core (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS gsbf_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF OPEN gsbf_core (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+At the release bars the tile passes, and the core fails on the die-area goal alone, which stands
+in ``signoff/pending``. The ``--record`` runs wrote ``runs/signoff.csv``: the tile's rows are
+unchanged, and the core's hold is now +0.022349 ns (release 1.2: +0.021403), setup +0.033898 ns,
+cell area 674,053 um2, power 242.259 mW and wire length 4,603,470 um.
+
 Release 1.3: a second diode at one tile input
 =============================================
 

@@ -7,73 +7,73 @@ the framer in frames of 256 samples. Weights and control are loaded over AHB-Lit
 two levels: `gsbf_tile`, a hardened partition placed four times, and `gsbf_core`, the macro with
 the four tiles, eight SRAMs and its own logic.
 
-<img src="runs/core_final.png" width="480" alt="routed gsbf_core, release 1.3 build (run 22): four tall tiles, weight SRAMs on the north edge, output SRAMs at the east edge, own cells coloured by unit">
+<img src="runs/core_final.png" width="480" alt="routed gsbf_core, release 1.4 build (run 22): four tall tiles, weight SRAMs on the north edge, output SRAMs at the east edge, own cells coloured by unit">
 
-The design is **not signed off**: the core's die stays above its area goal. Release 1.3 is the
-record of `make signoff` on 2026-12-27 at the tree of 62b3f84 (committed in the clone as 4635358),
-in the build folder of release 1.1's clone of main (`runs/release.rst`, which names each invocation and commit). The core's stages up to its
-first ECO were up to date from release 1.1 (run 19), and its second ECO and everything after it
-ran again; the result is core run 22. Every figure below marked "release build" comes from that
-build. `gsbf_tile` signs off: `SIGNOFF PASS` with the figures of its third tall run (118892e).
+The design is **not signed off**: the core's die stays above its area goal. Release 1.4 is one
+`make signoff` on 2026-12-27 from a clean clone of main at 69710b7 into an empty build folder
+(`runs/release.rst`), which ended "every step passed" in 3 h 34 min. It rebuilt core run 22
+byte for byte, so every figure below marked "release build" comes from it and is run 22's.
+`gsbf_tile` signs off: `SIGNOFF PASS` (29 checks, lock among them), also at the release bars.
 `gsbf_core` run 22 is routed with no violation and has its GDS and hand-off views. Its sign-off
 ends `SIGNOFF OPEN` on the die-area goal alone, with setup met by +0.034 ns and hold by
-+0.022 ns in every mode and corner, and every other check passing, `record` among them. Every
-own check of `make signoff` passes, flat timing across both levels and the strict antenna deck
-on both GDS included. The die area and the core's utilization (38.2% against 52%) stand in
-`signoff/pending` with their causes. Four RTL changes were made after the freeze, each from a
-report (`doc/plan.rst`, RTL freeze).
++0.022 ns in every mode and corner, and every other check passing, lock and `record` among them.
+Every own check of `make signoff` passes, flat timing across both levels and the strict antenna
+deck on both GDS included. The die area and the core's utilization (38.2% against 52%) stand in
+`signoff/pending` with their causes and the attempts made (`runs/core_utilization.rst`). Four
+RTL changes were made after the freeze, each from a report (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 Figures name the run and commit that produced them. "Estimate" marks a figure from placement or
-global-route parasitics. "Release build" is the `make signoff` of release 1.3 (`runs/release.rst`):
+global-route parasitics. "Release build" is the `make signoff` of release 1.4 (`runs/release.rst`):
 the tile's third tall run (118892e's flow and figures) and the core's run 22
-(`runs/core_route.rst`), built from the committed flow at 62b3f84, whose RTL is that of 07f5a04.
+(`runs/core_route.rst`), built from a clean clone of main at 69710b7, whose flow is that of
+62b3f84 and whose RTL is that of 07f5a04.
 Earlier runs' figures are in the run records.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| beams per cycle, steady state | 8.0 | 8.000 | both sign-offs' benches, release build, 62b3f84 | met |
-| bench on both levels | pass | 16 of 16 items (core), 15 of 15 (tile) | both sign-offs, release build, 62b3f84 | met |
+| beams per cycle, steady state | 8.0 | 8.000 | both sign-offs' benches, release build, 69710b7 | met |
+| bench on both levels | pass | 16 of 16 items (core), 15 of 15 (tile) | both sign-offs, release build, 69710b7 | met |
 | mutants caught, all / control | 85% / 70% | core 30 of 30 / 19 of 20, tile passes; one survivor each (core 110, tile 95, `doc/test_plan.rst`) | same runs | met |
-| line and branch coverage | 90% | core 100% of lines and 98.5% of branches (202 of 205: `gsbf_out_buffer.sv` line 75, `gsbf_sample_in.sv` lines 88 and 111 not taken); tile 100% and 100% | both sign-offs, release build, 62b3f84 | met |
+| line and branch coverage | 90% | core 100% of lines and 98.5% of branches (202 of 205: `gsbf_out_buffer.sv` line 75, `gsbf_sample_in.sv` lines 88 and 111 not taken); tile 100% and 100% | both sign-offs, release build, 69710b7 | met |
 | sample count across its carries (OP-4) | reads consistent | 96 read pairs around bits 16, 32 and the wrap | `tb/gsbf_count_tb.sv`, fa0f639 | met |
 | RTL bench from random starts | every run passes | 120 of 120 (the 12 bench runs from 8 starts, and `workload`, `datapath`, `stream` from 8 more) | `make check-random-starts` (sign-off's RTL bench binary, Verilator's `+verilator+rand+reset+2`, starts 1 to 16) on the bench of f3df025 and the RTL of 07f5a04; not part of `make signoff` | met |
-| latency, sample to output SRAM | at most 15 cycles, the same every slot | 12 cycles for every slot | `make check-latency`, release build, 62b3f84 | met |
-| held output SRAM enable terms equal the full terms | proven | proven by induction, 5 registers | `make check-enables`, release build, 62b3f84 | met |
-| no unknown control output after reset | none | none | `make check-xprop`, release build, 62b3f84 | met |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock not applicable in a checkout outside the project's parent folder), and at the release bars | tile sign-offs, release build, 62b3f84; first at 118892e with `--record` | met |
-| tile setup / hold | met | +0.071 ns (slow, func) / +0.044 ns (fast) | tile sign-off, release build, 62b3f84 | met |
-| tile static IR drop | 1.0% (the tile's share of 3%) | 0.150% | tile sign-off, release build, 62b3f84 | met |
-| tile clock skew at port registers | 0.3 ns | 0.278 ns | tile sign-off, release build, 62b3f84 | met |
-| tile die area | at most 975,000 um2 | 972,613 um2 (654.72 x 1,485.54 um) | tile sign-off, release build, 62b3f84 | met |
-| tile utilization | 54% | 56.9% routed | tile sign-off, release build, 62b3f84 | met |
+| latency, sample to output SRAM | at most 15 cycles, the same every slot | 12 cycles for every slot | `make check-latency`, release build, 69710b7 | met |
+| held output SRAM enable terms equal the full terms | proven | proven by induction, 5 registers | `make check-enables`, release build, 69710b7 | met |
+| no unknown control output after reset | none | none | `make check-xprop`, release build, 69710b7 | met |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, lock among them, and at the release bars | tile sign-offs, release build, 69710b7; first at 118892e with `--record` | met |
+| tile setup / hold | met | +0.071 ns (slow, func) / +0.044 ns (fast) | tile sign-off, release build, 69710b7 | met |
+| tile static IR drop | 1.0% (the tile's share of 3%) | 0.150% | tile sign-off, release build, 69710b7 | met |
+| tile clock skew at port registers | 0.3 ns | 0.278 ns | tile sign-off, release build, 69710b7 | met |
+| tile die area | at most 975,000 um2 | 972,613 um2 (654.72 x 1,485.54 um) | tile sign-off, release build, 69710b7 | met |
+| tile utilization | 54% | 56.9% routed | tile sign-off, release build, 69710b7 | met |
 | history-region congestion | no GCell above 90% after global routing | worst 87.1% | `make congestion-tile`, third tall run | met |
 | tile scan chains flushed | every chain | 2 chains, 1,600 and 1,601 flops | `make check-scan-tile`, third tall run | met |
 | tile strict antenna deck | no ratio above 220 | no net above the limit | `make check-antenna-strict` on the tile's GDS | met |
-| core sign-off | SIGNOFF PASS | SIGNOFF OPEN: open goals (die area) under its pending row, 29 checks pass, `record` among them; `--release`: 29 pass, FAIL on goals alone | core sign-offs on the release build, 62b3f84 | open |
-| core setup, slow | met | +0.034 ns (weight SRAM 1 into a staged word) | core sign-off, release build, 62b3f84 | met |
-| core hold, every mode and corner | met | +0.022 ns (fast, both modes, `bo_ready` into output SRAM 1 high's enable) | core sign-off, release build, 62b3f84 | met |
-| core skew at port registers | 0.5 ns | 0.346 ns | core sign-off, release build, 62b3f84 | met |
-| core clock-pin slew, typical | 150 ps | 65.4 ps | core sign-off, release build, 62b3f84 | met |
-| core slew and load limits | within limits | within limits | core sign-off, release build, 62b3f84 | met |
-| core gate-level bench, synthesized and final netlists | every run from every start | all pass (24 runs) | core sign-off, release build, 62b3f84 | met |
-| core equivalence, LVS, IR, grid, routing | pass | pass; static IR drop 1.29% (15.5 mV) against the core's 2.0% share | core sign-off, release build, 62b3f84 | met |
-| core DRC | clean | clean (0) | core sign-off, release build, 62b3f84 | met |
-| core antennas | within the rule | within the rule | core sign-off, release build, 62b3f84 | met |
-| core scan chains flushed | every chain | 6 chains, 17,595 flops | `make check-scan-core`, release build, 62b3f84 | met |
-| flat timing across both levels | met | setup +0.034 ns (slow, `func`, weight SRAM 1 into a staged word), hold +0.027 ns (fast, into `u_tile0`'s feed register); every path through the tile boundary meets | `make check-flat-timing`, release build, 62b3f84 | met |
-| core register clock insertion, slow | | 3.81 to 4.41 ns, mean 4.05 ns (late); tile means within 0.28 ns of the core's | `make check-clocks`, release build, 62b3f84, passes | see skew |
-| core views against layout, port paths | within 50 ps | within 50 ps on every judged row | `make check-views`, release build, 62b3f84 | met |
-| core strict antenna deck | no ratio above 220 | 5 nets above 200, none above 220 (worst 208.0, Metal3); a second diode at `u_tile1`'s `bc_data[123]` cleared run 21's 256.4 | `make check-antenna-strict`, release build, 62b3f84 | met |
-| weight SRAM escape at core global route (BU-3) | no overflow, A_DOUT within 64 fF | no overflow at the SRAMs; worst A_DOUT 31.5 fF | `make check-bu3`, release build, 62b3f84 | met |
-| core global-route overflow | none | none | core run 19's global route, which run 22 keeps, release build, aaf1dee | met |
-| core utilization (own cells over free area) | 52% | 38.2% placed; band heights and two other arrangements overflowed (`runs/core_utilization.rst`) | `make check-floorplan`, release build, 62b3f84 | open |
-| core own cells (planned 15,000) | estimate | 15,808 synthesized, 33,365 placed | core sign-off, release build, 62b3f84 | near |
+| core sign-off | SIGNOFF PASS | SIGNOFF OPEN: open goals (die area) under its pending row, 29 checks pass, `record` among them; `--release`: 29 pass, FAIL on goals alone | core sign-offs on the release build, 69710b7 | open |
+| core setup, slow | met | +0.034 ns (weight SRAM 1 into a staged word) | core sign-off, release build, 69710b7 | met |
+| core hold, every mode and corner | met | +0.022 ns (fast, both modes, `bo_ready` into output SRAM 1 high's enable) | core sign-off, release build, 69710b7 | met |
+| core skew at port registers | 0.5 ns | 0.346 ns | core sign-off, release build, 69710b7 | met |
+| core clock-pin slew, typical | 150 ps | 65.4 ps | core sign-off, release build, 69710b7 | met |
+| core slew and load limits | within limits | within limits | core sign-off, release build, 69710b7 | met |
+| core gate-level bench, synthesized and final netlists | every run from every start | all pass (24 runs) | core sign-off, release build, 69710b7 | met |
+| core equivalence, LVS, IR, grid, routing | pass | pass; static IR drop 1.29% (15.5 mV) against the core's 2.0% share | core sign-off, release build, 69710b7 | met |
+| core DRC | clean | clean (0) | core sign-off, release build, 69710b7 | met |
+| core antennas | within the rule | within the rule | core sign-off, release build, 69710b7 | met |
+| core scan chains flushed | every chain | 6 chains, 17,595 flops | `make check-scan-core`, release build, 69710b7 | met |
+| flat timing across both levels | met | setup +0.034 ns (slow, `func`, weight SRAM 1 into a staged word), hold +0.027 ns (fast, into `u_tile0`'s feed register); every path through the tile boundary meets | `make check-flat-timing`, release build, 69710b7 | met |
+| core register clock insertion, slow | | 3.81 to 4.41 ns, mean 4.05 ns (late); tile means within 0.28 ns of the core's | `make check-clocks`, release build, 69710b7, passes | see skew |
+| core views against layout, port paths | within 50 ps | within 50 ps on every judged row | `make check-views`, release build, 69710b7 | met |
+| core strict antenna deck | no ratio above 220 | 5 nets above 200, none above 220 (worst 208.0, Metal3); a second diode at `u_tile1`'s `bc_data[123]` cleared run 21's 256.4 | `make check-antenna-strict`, release build, 69710b7 | met |
+| weight SRAM escape at core global route (BU-3) | no overflow, A_DOUT within 64 fF | no overflow at the SRAMs; worst A_DOUT 31.5 fF | `make check-bu3`, release build, 69710b7 | met |
+| core global-route overflow | none | none | core run 19's global route, which run 22 keeps, release build, 69710b7 | met |
+| core utilization (own cells over free area) | 52% | 38.2% placed; band heights and two other arrangements overflowed, three more worked through by arithmetic (`runs/core_utilization.rst`) | `make check-floorplan`, release build, 69710b7 | open |
+| core own cells (planned 15,000) | estimate | 15,808 synthesized, 33,365 placed | core sign-off, release build, 69710b7 | near |
 | core die area | at most 6,040,000 um2 | 6,452,732 um2 (3,264 x 1,976.94 um) | core runs 13 to 22 | open |
 | outline aspect | near 1.6:1 (within 0.1) | 1.65 | core runs 13 to 22 | met |
 | channels between tiles | at most 30 um | 29.76 um | core runs | met |
-| tile cells (planned 18,000 at 8 beam units) | estimate | 36,279 synthesized, 41,634 placed | tile sign-off, release build, 62b3f84 | see `doc/plan.rst`, Sizes |
+| tile cells (planned 18,000 at 8 beam units) | estimate | 36,279 synthesized, 41,634 placed | tile sign-off, release build, 69710b7 | see `doc/plan.rst`, Sizes |
 
 `BEAM_UNITS` is 8. Six beam units come nearest the 18,000-cell estimate but form only 12 beams,
 below the 16 beams and 8.0 beams per cycle that the requirements ask for (`doc/plan.rst`, Sizes).
