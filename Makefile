@@ -132,16 +132,22 @@ place-tile: repair-tile
 
 # The hand-off views of the routed tile. The timing views are written one corner a session,
 # since with several corners loaded the fast view takes the slow clock-to-output.
+# The Liberty view of one corner, as a stage. The core's stages that read these views call the
+# same stage with STAGE_CHECK=1 (TILE_VIEWS_CURRENT), so that a core run with abstract-tile
+# left out (make -o abstract-tile) stops instead of reading views of an older tile.
+ABSTRACT_LIB = bash flow/stage.sh abstract_$(1) $(TILE_DIR) "$(TILE_DIR)/gsbf_tile_$(1).lib" \
+  "flow/tile/abstract.tcl $(TILE_INPUTS) $(LIB_TYP) $(LIB_FAST) $(TILE_DIR)/6_final.odb \
+  $(TILE_DIR)/6_final_$(1).spef" \
+  $(TILE_ENV) CORNER=$(1) VIEW=lib $(OPENROAD) flow/tile/abstract.tcl
+TILE_VIEWS_CURRENT = @$(foreach corner,slow typ fast,STAGE_CHECK=1 $(call ABSTRACT_LIB,$(corner)) >/dev/null &&) true
+
 abstract-tile: eco-tile
 	$(STAGE) abstract_lef $(TILE_DIR) "$(TILE_DIR)/gsbf_tile.lef" \
 	  "flow/tile/abstract.tcl $(TILE_INPUTS) $(TILE_DIR)/6_final.odb" \
 	  $(TILE_ENV) CORNER=slow VIEW=lef $(OPENROAD) flow/tile/abstract.tcl
-	@for corner in slow typ fast; do \
-	  bash flow/stage.sh abstract_$$corner $(TILE_DIR) "$(TILE_DIR)/gsbf_tile_$$corner.lib" \
-	    "flow/tile/abstract.tcl $(TILE_INPUTS) $(LIB_TYP) $(LIB_FAST) $(TILE_DIR)/6_final.odb \
-	    $(TILE_DIR)/6_final_$$corner.spef" \
-	    $(TILE_ENV) CORNER=$$corner VIEW=lib $(OPENROAD) flow/tile/abstract.tcl || exit 1; \
-	done
+	@$(call ABSTRACT_LIB,slow)
+	@$(call ABSTRACT_LIB,typ)
+	@$(call ABSTRACT_LIB,fast)
 	$(STAGE) netlist $(TILE_DIR) "$(TILE_DIR)/gsbf_tile.v" "$(TILE_DIR)/6_final.v" \
 	  sh -c '{ echo "// Copied by make abstract-tile from 6_final.v"; \
 	  cat $(TILE_DIR)/6_final.v; } >$(TILE_DIR)/gsbf_tile.v'

@@ -14,12 +14,16 @@ def pairs(values):
 
 
 def fingerprint(files):
-    digest = hashlib.sha1()
+    """Key of a session: each input's path and content, so that a session is reused only while
+    every input holds the same bytes, whatever their dates."""
+    digest = hashlib.sha256()
     for path in files:
-        digest.update(path.encode())
+        digest.update(path.encode() + b'\0')
         if os.path.exists(path):
-            status = os.stat(path)
-            digest.update(b'%d %d' % (status.st_size, status.st_mtime_ns))
+            with open(path, 'rb') as data:
+                for block in iter(lambda: data.read(1 << 20), b''):
+                    digest.update(block)
+        digest.update(b'\0')
     return digest.hexdigest()
 
 

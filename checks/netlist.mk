@@ -46,16 +46,18 @@ FLAT_RUN = $(PYTHON) checks/flat_timing.py --jobs 2 --max-unannotated $(FLAT_MAX
 FLAT_TIMING = $(FLAT_RUN) \
   --mode func=constraints/gsbf_core_func.sdc --mode shift=constraints/gsbf_core_shift.sdc \
   --corner slow="$(LIB_SLOW) $(SRAM_LIB_SLOW)" --corner fast="$(LIB_FAST) $(SRAM_LIB_FAST)"
+# Each check runs its own sessions in a folder of its own, so that neither verdict rests on
+# reports that the other left.
 FLAT_ROUTED = --core-netlist $(FLAT_CORE_NETLIST) --tile-netlist $(FLAT_TILE_NETLIST) \
   --core-spef slow=$(FLAT_CORE_SPEF_SLOW) --core-spef fast=$(FLAT_CORE_SPEF_FAST) \
   --tile-spef slow=$(FLAT_TILE_SPEF_SLOW) --tile-spef fast=$(FLAT_TILE_SPEF_FAST) \
-  --clock-tree 1 --reports $(CHECKS_DIR)/flat
+  --clock-tree 1
 
 check-flat-timing:
-	$(FLAT_TIMING) --judge timing $(FLAT_ROUTED)
+	$(FLAT_TIMING) --judge timing $(FLAT_ROUTED) --reports $(CHECKS_DIR)/flat_timing
 
 check-clocks:
-	$(FLAT_TIMING) --judge clocks $(FLAT_ROUTED)
+	$(FLAT_TIMING) --judge clocks $(FLAT_ROUTED) --reports $(CHECKS_DIR)/flat_clocks
 
 # FLAT SMOKE TEST BEFORE ROUTING
 # Placement estimates of the parasitics stand in for extraction, one file for both corners.
@@ -67,7 +69,7 @@ FLAT_PLACED = $(CHECKS_DIR)/flat_placed
 FLAT_PLACED_INPUTS = --core-netlist $(FLAT_PLACED)/gsbf_core.v --tile-netlist $(FLAT_PLACED)/gsbf_tile.v \
   --core-spef slow=$(FLAT_PLACED)/gsbf_core.spef --core-spef fast=$(FLAT_PLACED)/gsbf_core.spef \
   --tile-spef slow=$(FLAT_PLACED)/gsbf_tile.spef --tile-spef fast=$(FLAT_PLACED)/gsbf_tile.spef \
-  --clock-tree $(FLAT_PLACED_CLOCK_TREE) --reports $(FLAT_PLACED)/reports \
+  --clock-tree $(FLAT_PLACED_CLOCK_TREE) \
   --smoke "$(FLAT_PLACED_CORE_DB) and $(FLAT_PLACED_TILE_DB), unrouted, with placement-estimated parasitics"
 
 flat-placed-netlists:
@@ -75,10 +77,10 @@ flat-placed-netlists:
 	$(call WRITE_NETLIST,$(FLAT_PLACED_CORE_DB),$(FLAT_PLACED)/gsbf_core.v,$(FLAT_PLACED)/gsbf_core.spef,$(LIB_SLOW) $(SRAM_LIB_SLOW))
 
 check-flat-timing-placed: flat-placed-netlists
-	$(FLAT_TIMING) --judge timing $(FLAT_PLACED_INPUTS)
+	$(FLAT_TIMING) --judge timing $(FLAT_PLACED_INPUTS) --reports $(FLAT_PLACED)/timing
 
 check-clocks-placed: flat-placed-netlists
-	$(FLAT_TIMING) --judge clocks $(FLAT_PLACED_INPUTS)
+	$(FLAT_TIMING) --judge clocks $(FLAT_PLACED_INPUTS) --reports $(FLAT_PLACED)/clocks
 
 # BAD INPUTS
 # Every check above is run once on inputs broken on purpose, and each run must fail.

@@ -4,6 +4,9 @@
 # Runs COMMAND unless every output exists and the key is the one stored from the last good run.
 # The key covers the command line, which carries the stage's settings, and the content of every
 # input, so a touched file with the same content never reruns a stage.
+#
+# With STAGE_CHECK=1 in the environment the stage is never run: the script exits 0 if the stage
+# is up to date and 1 if it would run, so that a later stage can refuse views that are stale.
 set -euo pipefail
 
 name=$1
@@ -36,6 +39,10 @@ done
 if [[ $current == 1 && -f $stamp && $(cat "$stamp") == "$key" ]]; then
   echo "$name: up to date"
   exit 0
+fi
+if [[ ${STAGE_CHECK:-0} == 1 ]]; then
+  echo "$name: not up to date with its inputs in $level_dir; run its target first" >&2
+  exit 1
 fi
 
 rm -f "$stamp"
