@@ -295,3 +295,59 @@ pins they reach, channels of 29.76 um between tiles and 150.24 um between the ou
 every capture register in the combine band, every partial-sum repeater in a channel within
 7.4 um of its pin's height, no cell in an SRAM halo, and the weight SRAMs' straps on their
 VDD! and VDDARRAY! bands.
+
+Clock power review
+------------------
+
+The clock changes of release 1.5 (the tile's tree with 65 um clusters, a buffer every 200 um and
+no dummy loads; the core's trees of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with leaves sized from
+their slew, and ``sg13g2_buf_4`` pads in the trunk) were each reviewed against the requirements
+and the plan's new clock paragraph before their first decided run, by working cases through
+them. The tile's and the core's reviews found these faults. Cases that were worked and hold:
+the tile boundary in flat timing (over 1.8 ns of room on the boundary budgets against 0.8 ns of
+worst port-register skew), the on-chip variation inside the tile (0.142 against 0.160 ns),
+scan shift at 40 ns, fanout, the pads' tracking between corners (under 0.1 ns at the fast
+corner for the tiles' extra 0.35 ns of pads, against the 0.5 ns port-skew bar), and the weight
+SRAMs' lift, which clocks them earlier with slower levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CK-1
+     - The plan's tile insertion of 1.43 to 1.77 ns came from an early tile run (5775a32), so the
+       cut to 1.42 ns read as a mean against a maximum, and the new tree had no spread,
+       fast-corner or port-skew figure.
+     - minor
+     - Release 1.4's tree stage gives 1.52 to 1.83 ns, mean 1.78 ns (slow); the plan's table
+       is replaced by the new run's figures at both corners.
+     - tile sign-off (port skew at every corner), the tile's clock report
+   * - CK-2
+     - A branch buffer of the tile or the core can drive two children 200 um away or more, and
+       the core's leaves start at ``sg13g2_buf_4``; nothing but the register clock pins gets an
+       ECO buffer, so a gate, an SRAM clock buffer or a halfway buffer over the slew bar would
+       stay over it.
+     - medium
+     - Checked on the probes at the tree stage: register clock pins 70 ps (tile) and 89 ps
+       (core) at the typical corner, and every other clock-net input of the core within 9 ps of
+       release 1.4's tree at the same pins, the worst being the SRAM clock buffers' inputs
+       (228 against 219 ps), which release 1.4 signed off with.
+     - sign-off clocks (clock-pin slew) and electrical (slew) checks on the routed levels
+   * - CK-3
+     - A shorter tile insertion changes the macro's clock insertion, which the chip top must
+       match.
+     - minor
+     - The integration note gives the new insertion at each corner from the release build.
+     - ``make check-views``, ``doc/integration.rst``
+   * - CK-4
+     - The last pad of a chain drives the first ``sg13g2_buf_16`` stage, not another pad, and the
+       plan named no corner for the taps' balance.
+     - minor
+     - The plan says so, and names the balance on the blend of the slow and scaled fast
+       arrivals, which the trunk already used.
+     - the tree stage's trunk report, the flat clock check

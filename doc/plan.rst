@@ -335,11 +335,24 @@ taller tile would bring the aspect down but not the free area, since the tiles' 
 their own target and the weight SRAMs would then need a 2 x 2 block with a taller band.
 
 Clock trees. Both levels build their trees with clusters of at most 8 sinks, for the kit's fanout
-limit. The tile's registers see 1.43 to 1.77 ns of insertion at the slow corner. At the core the
+limit. The tile's tree puts the sinks within 65 um of each other under one ``sg13g2_buf_4``, has
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` at most 200 um apart above them, and has no dummy loads,
+which draw clock power only to even out the load of a level. Its registers see about 1.42 ns of
+insertion at the slow corner (mean, placement estimate), where release 1.4's tree of 50 um
+clusters, a buffer every 100 um and 276 dummy loads gave 1.77 ns. The tile's insertion sets the
+core's, since the core's registers are balanced to the tiles'. At the core the
 sinks are split into regions that hold no macro (the north band in two halves, the south band,
 the columns east of the tiles, each tile's clock pin, groups of clock gates), the tree builder
 makes a tree below a tap buffer in each, and a trunk of buffer chains through the channels joins
-the taps to the port. The chains are padded until the taps' mean arrivals agree, a tile's
+the taps to the port. The trees below the taps are built from ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` with no dummy loads. Every leaf starts as an ``sg13g2_buf_4`` and takes an
+``sg13g2_buf_8`` where its output slew at the slow corner would be above 0.13 ns (placement
+estimate), so that only the long clusters pay for a larger leaf. The trunk's stage and tap
+buffers stay ``sg13g2_buf_16`` for the 250 um stages, and its pads are ``sg13g2_buf_4``, since a
+pad drives only the next pad or the chain's first stage buffer, a 10 um cell away. Release 1.4
+took ``sg13g2_buf_16`` for every tree and trunk buffer (1,581 cells). The chains are padded until
+the taps' mean arrivals agree on the mean of the slow arrival and the fast arrival scaled to the
+slow corner, since pads are nearly all cell delay and the long stages carry wire delay, a tile's
 counting its view's insertion delay and a gate group's the registers behind the gates, and the
 output register's clock gate is clocked 0.2 ns late for ``bo_ready``. The SRAMs are hung on the
 register tree through a buffer each. The weight SRAMs are clocked three buffer levels above the

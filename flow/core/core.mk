@@ -189,6 +189,19 @@ CORE_HOLD_MARGIN := 0.05
 CORE_SRAM_DOUT_BUFFER := sg13g2_buf_2
 CORE_SRAM_DOUT_BUFFER_UM := 120
 CORE_CTS_TRUNK_BUFFER := sg13g2_buf_16
+# Release 1.4's trees and trunk were sg13g2_buf_16 throughout (1,581 cells, about 29 mW at
+# sign-off), since the builder takes the largest buffer that it is offered. The trees now get
+# sg13g2_buf_4 and sg13g2_buf_8, leaves start small and take sg13g2_buf_8 above 0.13 ns of
+# slew at the slow corner (37 of about 840 on the probe), and the pads, which drive only the
+# next pad or the first stage a cell apart, are sg13g2_buf_4. At the tree stage the clock's
+# power estimate fell from 32.8 to 19.1 mW, with the register clock-pin slew at 89 ps (typical)
+# against 72 ps (runs/power.rst).
+CORE_CTS_PAD_BUFFER := sg13g2_buf_4
+CORE_CTS_ROOT_BUFFER := sg13g2_buf_8
+CORE_CTS_TREE_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
+CORE_CTS_LEAF_BUFFER := sg13g2_buf_4
+CORE_CTS_LEAF_LARGE := sg13g2_buf_8
+CORE_CTS_LEAF_SLEW := 0.13
 CORE_CTS_STAGE_LENGTH := 250
 CORE_CTS_WIRE_DELAY := 0.0007
 CORE_CTS_PAD_DELAY := 0.06
@@ -232,7 +245,10 @@ cts-core: place-core sram-view-fast-core
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) SRAM_GATE_TAPS="$(CORE_SRAM_GATE_TAPS)" \
 	  SRAM_GATE_LAG=$(CORE_SRAM_GATE_LAG) SRAM_GATE_BUFFER=$(CORE_SRAM_GATE_BUFFER) \
 	  SRAM_GATE_BUFFERS_MAX=$(CORE_SRAM_GATE_BUFFERS_MAX) \
-	  CTS_TRUNK_BUFFER=$(CORE_CTS_TRUNK_BUFFER) CTS_STAGE_LENGTH=$(CORE_CTS_STAGE_LENGTH) \
+	  CTS_TRUNK_BUFFER=$(CORE_CTS_TRUNK_BUFFER) CTS_PAD_BUFFER=$(CORE_CTS_PAD_BUFFER) \
+	  CTS_ROOT_BUFFER=$(CORE_CTS_ROOT_BUFFER) CTS_TREE_BUFFERS="$(CORE_CTS_TREE_BUFFERS)" \
+	  CTS_LEAF_BUFFER=$(CORE_CTS_LEAF_BUFFER) CTS_LEAF_LARGE=$(CORE_CTS_LEAF_LARGE) \
+	  CTS_LEAF_SLEW=$(CORE_CTS_LEAF_SLEW) CTS_STAGE_LENGTH=$(CORE_CTS_STAGE_LENGTH) \
 	  CTS_WIRE_DELAY=$(CORE_CTS_WIRE_DELAY) CTS_PAD_DELAY=$(CORE_CTS_PAD_DELAY) CTS_TRUNK_TOLERANCE=$(CORE_CTS_TRUNK_TOLERANCE) \
 	  CTS_SPOT_REACH=$(CORE_CTS_SPOT_REACH) CTS_TAP_OFFSETS="$(CORE_CTS_TAP_OFFSETS)" SRAM_DOUT_BUFFER=$(CORE_SRAM_DOUT_BUFFER) \
 	  SRAM_DOUT_BUFFER_UM=$(CORE_SRAM_DOUT_BUFFER_UM) $(OPENROAD) flow/core/cts.tcl
@@ -291,16 +307,19 @@ CORE_ECO_TIMING := 1
 CORE_SIGNOFF_ENV = $(CORE_ENV) \
   MACRO_LIBS_SLOW="$(CORE_SRAM_LIB_SLOW) $(TILE_DIR)/gsbf_tile_slow.lib" \
   MACRO_LIBS_FAST="$(CORE_SRAM_LIB_FAST) $(TILE_DIR)/gsbf_tile_fast.lib"
+# Stages that read the routed tile's views first check that they are current (TILE_VIEWS_CURRENT).
 CORE_SIGNOFF_INPUTS = $(CORE_INPUTS) flow/core/corners.tcl $(LIB_FAST) $(CORE_SRAM_LIB_FAST) \
   $(TILE_DIR)/gsbf_tile_slow.lib $(TILE_DIR)/gsbf_tile_fast.lib
 
 extract-core: route-core abstract-tile
+	$(TILE_VIEWS_CURRENT)
 	$(STAGE) extract $(CORE_DIR) "$(foreach corner,slow fast,$(CORE_DIR)/5_2_route_$(corner).spef)" \
 	  "flow/core/extract.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_RCX_RULES) $(CORE_DIR)/5_2_route.odb" \
 	  $(CORE_SIGNOFF_ENV) STAGE_NAME=5_2_route RCX_RULES=$(CORE_RCX_RULES) \
 	  C_SPREAD=$(CORE_C_SPREAD) $(OPENROAD) flow/core/extract.tcl
 
 eco-core: extract-core
+	$(TILE_VIEWS_CURRENT)
 	$(STAGE) eco $(CORE_DIR) "$(CORE_DIR)/5_3_eco.odb $(CORE_DIR)/reports/eco.txt" \
 	  "flow/core/eco.tcl flow/core/eco_common.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_DIR)/5_2_route.odb \
 	  $(foreach corner,slow fast,$(CORE_DIR)/5_2_route_$(corner).spef)" \
@@ -333,12 +352,14 @@ CORE_ECO_HOLD_SETUP_MARGIN := 0.08
 CORE_ECO_DIODE_PINS := u_tile1/bc_data[123]
 
 extract-eco-core: eco-core
+	$(TILE_VIEWS_CURRENT)
 	$(STAGE) extract_eco $(CORE_DIR) "$(foreach corner,slow fast,$(CORE_DIR)/5_3_eco_$(corner).spef)" \
 	  "flow/core/extract.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_RCX_RULES) $(CORE_DIR)/5_3_eco.odb" \
 	  $(CORE_SIGNOFF_ENV) STAGE_NAME=5_3_eco RCX_RULES=$(CORE_RCX_RULES) \
 	  C_SPREAD=$(CORE_C_SPREAD) $(OPENROAD) flow/core/extract.tcl
 
 eco-final-core: extract-eco-core
+	$(TILE_VIEWS_CURRENT)
 	$(STAGE) eco_final $(CORE_DIR) "$(CORE_DIR)/5_4_eco.odb $(CORE_DIR)/reports/eco_final.txt" \
 	  "flow/core/eco_final.tcl flow/core/eco_common.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_DIR)/5_3_eco.odb \
 	  $(foreach corner,slow fast,$(CORE_DIR)/5_3_eco_$(corner).spef)" \
@@ -375,6 +396,7 @@ gds-core: final-core gds-tile
 
 # Slack, clock arrivals and electrical checks of the final database on its own extraction
 report-core: final-core
+	$(TILE_VIEWS_CURRENT)
 	$(STAGE) report $(CORE_DIR) "$(CORE_DIR)/reports/6_final_extracted.txt" \
 	  "flow/core/extract.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_RCX_RULES) $(CORE_DIR)/6_final.odb" \
 	  $(CORE_SIGNOFF_ENV) STAGE_NAME=6_final RCX_RULES=$(CORE_RCX_RULES) \
