@@ -4,15 +4,8 @@ TILE_BACKEND_INPUTS = $(TILE_INPUTS) $(LIB_FAST) flow/tile/backend.tcl
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree's leaves. The hold margin comes on top of the
 # SDC's 50 ps uncertainty, since sign-off extracts and times the fast corner on its own.
-# Release 1.4's tree (clusters of at most 50 um, a buffer every 100 um and 276 dummy loads
-# for level balance) put the registers 1.77 ns (mean, slow) behind the clock pin. A buffer
-# every 200 um takes a level out, clusters of up to 65 um hold more sinks, and the tree has no
-# dummy loads. At clock tree synthesis its estimated power falls from 10.5 to 9.0 mW, and the
-# registers sit at 1.42 ns. At 80 um one history-region GCell rose to 93.5% after global
-# routing (runs/power.rst).
 TILE_CLUSTER_SIZE := 8
-TILE_CLUSTER_DIAMETER := 65
-TILE_BUFFER_DISTANCE := 200
+TILE_BUFFER_DISTANCE := 100
 TILE_CTS_SETUP_MARGIN := 0.10
 TILE_HOLD_MARGIN := 0.05
 
@@ -21,8 +14,7 @@ TILE_HOLD_MARGIN := 0.05
 cts-tile: place-tile
 	$(STAGE) cts $(TILE_DIR) "$(TILE_DIR)/4_cts.odb" \
 	  "flow/tile/cts.tcl $(TILE_BACKEND_INPUTS) $(TILE_DIR)/3_place.odb" \
-	  $(TILE_ENV) CLUSTER_SIZE=$(TILE_CLUSTER_SIZE) CLUSTER_DIAMETER=$(TILE_CLUSTER_DIAMETER) \
-	  BUFFER_DISTANCE=$(TILE_BUFFER_DISTANCE) \
+	  $(TILE_ENV) CLUSTER_SIZE=$(TILE_CLUSTER_SIZE) BUFFER_DISTANCE=$(TILE_BUFFER_DISTANCE) \
 	  SETUP_MARGIN=$(TILE_CTS_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
 	  $(OPENROAD) flow/tile/cts.tcl
 
@@ -64,11 +56,8 @@ route-tile: groute-tile
 # FILL AND FINAL
 # The last repair works on extracted parasitics, so it needs only small margins. The ECO below
 # writes the tile's 6_final files, so this stage's own are kept as 6_1_final.
-# With the release 1.5 tree the ECO's new buffers and rerouted nets left two port buffers at
-# 304 and 322 fF against 300 fF, and a path from tile_qy at +0.004 ns by the flow's extraction
-# and -0.011 ns by sign-off's, so the ECO aims further inside both.
-TILE_ECO_MARGIN := 20
-TILE_ECO_SETUP_MARGIN := 0.06
+TILE_ECO_MARGIN := 5
+TILE_ECO_SETUP_MARGIN := 0.03
 TILE_ANTENNA_BUFFER_ROUNDS := 2
 TILE_SPEFS := $(foreach corner,typ slow fast,$(TILE_DIR)/6_final_$(corner).spef)
 TILE_FINAL_FILES := 6_final.odb 6_final.def 6_final.v $(notdir $(TILE_SPEFS))

@@ -5,14 +5,11 @@ read_corners $out_dir/3_place.odb
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree as well, so leaf clusters take at most 8 sinks.
 # Left to choose, the builder takes sg13g2_buf_16 for every level, which added 35,000 um2.
-# No dummy loads: each one draws clock power to even out a level's load, which the tree's
-# skew and the hold repair below cover without them.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable \
-  -sink_clustering_size $::env(CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(BUFFER_DISTANCE) -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_size $::env(CLUSTER_SIZE) -distance_between_buffers $::env(BUFFER_DISTANCE) \
+  -repair_clock_nets
 detailed_placement
 report_utilization clock_tree
 
