@@ -200,6 +200,22 @@ include checks/design.mk
 include checks/netlist.mk
 include checks/antenna.mk
 
+# POWER
+# Sign-off's power of each level by kind of cell, unit, clock part and flow step (runs/power.rst).
+# The core counts each tile at its own sign-off's figure, as sign-off does.
+POWER_DIR := build/power
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) flow/power_breakdown.py --instances build/signoff/gsbf_tile/power/instances.tsv \
+	  --report build/signoff/gsbf_tile/report.json --synth $(TILE_DIR)/1_synth.v --lef $(SC_LEF) \
+	  --title "gsbf_tile at sign-off" --out $(POWER_DIR)/gsbf_tile.txt
+	$(PYTHON) flow/power_breakdown.py --instances build/signoff/gsbf_core/power/instances.tsv \
+	  --report build/signoff/gsbf_core/report.json --synth $(CORE_DIR)/1_synth.v --lef $(SC_LEF) \
+	  --lef $(SRAM_LEF) --lef $(TILE_DIR)/gsbf_tile.lef \
+	  --block gsbf_tile=build/signoff/gsbf_tile/report.json \
+	  --title "gsbf_core at sign-off" --out $(POWER_DIR)/gsbf_core.txt
+
 # SIGN-OFF
 # Both levels from the committed files to GDS, sign-off on each and the project's own checks.
 .PHONY: signoff

@@ -482,6 +482,42 @@ the bench's workload (run 22 sign-off, release 1.4 build). The tile row's figure
 run's. Its third run, and its sign-offs in the release 1.1 to 1.4 builds, read 0.150% at worst. The two
 levels use 1.53% together at worst.
 
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures the macro's power at the typical corner (1.20 V, 25 C) with extracted
+parasitics, on the activity of the bench's workload run simulated on the final netlists. The
+run powers up, writes the weights of two pointings over AHB, then streams 1,024 samples back to
+back (70 MS/s, a sample every second ``clk`` cycle) with ``bo_ready`` held high, forms 16 beams
+a sample, switches to the second pointing on time and delivers four frames of 256 beats. The
+figure is the mean over the whole run of 32.5 us, of which the streaming takes about 15 us, so
+it lies below what the tiles and the combiner draw while samples stream without pause, which
+was not measured on its own. It leaves out scan shift, AHB traffic beyond the weight writes,
+and glitches. The weight
+SRAMs are read only while a pointing is loaded.
+
+.. list-table:: Power at the workload, release 1.4 build (core run 22), typical corner
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - four tiles, each at its own sign-off's figure (flops 21.67, clock 9.37, logic and
+       buffers 11.92 mW a tile)
+     - 171.86
+   * - the core's clock network
+     - 28.77
+   * - the core's flops
+     - 18.79
+   * - the core's data buffers, logic and hold cells
+     - 14.89
+   * - eight SRAMs (output SRAMs 1.87 mW each, weight SRAMs 0.12 mW each)
+     - 7.95
+   * - total (sign-off's ``power_mw``)
+     - 242.26
+
+Leakage is under 0.1 mW in all. The breakdown is in ``runs/power.rst``. The static IR drop above
+was measured at this power.
+
 Layers and the macro's edge
 ---------------------------
 

@@ -335,11 +335,13 @@ taller tile would bring the aspect down but not the free area, since the tiles' 
 their own target and the weight SRAMs would then need a 2 x 2 block with a taller band.
 
 Clock trees. Both levels build their trees with clusters of at most 8 sinks, for the kit's fanout
-limit. The tile's tree puts the sinks within 65 um of each other under one ``sg13g2_buf_4``, has
-``sg13g2_buf_4`` and ``sg13g2_buf_8`` at most 200 um apart above them, and has no dummy loads,
-which draw clock power only to even out the load of a level. Its registers see about 1.42 ns of
-insertion at the slow corner (mean, placement estimate), where release 1.4's tree of 50 um
-clusters, a buffer every 100 um and 276 dummy loads gave 1.77 ns. The tile's insertion sets the
+limit. The tile's tree puts the sinks within 50 um of each other under one ``sg13g2_buf_4``, has
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` at most 100 um apart above them, and 276 dummy loads that
+the tree builder adds to even out its levels. Its registers see 1.52 to 1.83 ns of insertion
+at the slow corner (mean 1.78 ns, release 1.4's tree stage). A tree with 65 um clusters, a
+buffer every 200 um and no dummy loads (1.44 ns mean, 9.0 against 10.5 mW at the tree stage)
+was routed but missed the tile's sign-off at two port buffers' loads and one path from
+``tile_qy`` (``runs/power.rst``), so it is not yet the plan. The tile's insertion sets the
 core's, since the core's registers are balanced to the tiles'. At the core the
 sinks are split into regions that hold no macro (the north band in two halves, the south band,
 the columns east of the tiles, each tile's clock pin, groups of clock gates), the tree builder

@@ -97,12 +97,15 @@ def main():
     parser.add_argument('--synth', required=True, help='synthesized netlist')
     parser.add_argument('--lef', action='append', default=[], help='LEF with cell sizes')
     parser.add_argument('--block', action='append', default=[],
-                        help='CELL=MW: power of a hardened block, from its own sign-off')
+                        help="CELL=REPORT: a hardened block's power, from its own sign-off's report.json")
     parser.add_argument('--title', required=True)
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
-    blocks = dict((name, float(mw)) for name, mw in (item.split('=') for item in args.block))
+    blocks = {}
+    for item in args.block:
+        name, report = item.split('=', 1)
+        blocks[name] = json.load(open(report))['figures']['power_mw']
     synth = synthesized_names(args.synth)
     areas = cell_areas(args.lef)
     figures = json.load(open(args.report)).get('figures', {})

@@ -562,3 +562,27 @@ and the tile's abstract) set as in the ``image-core`` target.
      - 0
      - 674,053 routed
      - ``release.rst``
+   * - tile
+     - 65 um clusters, a buffer every 200 um, no dummy loads (two ECO margins)
+     - 3e6cde4 (and 5da34f3 with that tree)
+     - routed; tile sign-off fails slack and electrical at ports (``tile_qy`` / ``tile_qx``
+       paths, ``bc_data`` port buffers over 300 fF); history region 86.2%; power 41.826 mW
+     - -0.026 (sign-off)
+     - 0
+     - +0.035 (fast, sign-off)
+     - 0
+     - 0
+     -
+     - ``power.rst``
+   * - core
+     - run 23: trees of ``sg13g2_buf_4`` and ``sg13g2_buf_8``, leaves sized from their slew,
+       ``sg13g2_buf_4`` pads, on release 1.4's tile
+     - RUN23_COMMIT
+     - RUN23_STAGE_SHORT
+     - RUN23_WNS
+     - RUN23_TNS
+     - RUN23_HOLD
+     - 0
+     - RUN23_DRC
+     -
+     - ``power.rst``

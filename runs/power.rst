@@ -101,6 +101,142 @@ Of these, only the dummy loads serve no need of the timing at the signed-off per
 skew and the hold repair cover level balance without them. The fanout trees and the port
 buffers are held by sign-off's electrical check, the hold cells by hold at the fast corner.
 
+Core
+~~~~
+
+The core's 242.26 mW is its four tiles at their own sign-off's 42.96 mW each (171.86 mW, 70.9%),
+and 70.40 mW of its own. The reading of the task that opened this work holds, with one
+correction: the clock network is 1,742 cells, of which 1,511 are ``sg13g2_buf_16``; the rest
+are 46 ``sg13g2_buf_8`` at the SRAMs and far sinks, 24 ``sg13g2_buf_2`` SRAM delay buffers, 123
+inverters of the dummy loads and the 38 clock gates.
+
+.. list-table:: ``gsbf_core``, release 1.4, by kind of cell
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - mW
+     - share
+   * - four tiles (their sign-off's figure)
+     - 4
+     - 171.86
+     - 70.9%
+   * - clock network
+     - 1,742
+     - 28.77
+     - 11.9%
+   * - flops
+     - 4,791
+     - 18.79
+     - 7.8%
+   * - data buffers
+     - 7,781
+     - 12.00
+     - 5.0%
+   * - SRAMs (four output SRAMs 1.87 mW each, four weight SRAMs 0.12 mW each)
+     - 8
+     - 7.95
+     - 3.3%
+   * - logic and inverters
+     - 10,975
+     - 2.48
+     - 1.0%
+   * - hold delay cells
+     - 844
+     - 0.41
+     - 0.2%
+
+.. list-table:: ``gsbf_core``, release 1.4, clock network by part
+   :header-rows: 1
+
+   * - part
+     - cells
+     - mW
+   * - tree leaf buffers (``sg13g2_buf_16``, 4,791 registers and 38 gates below them)
+     - 331
+     - 10.54
+   * - tree branch buffers
+     - 807
+     - 6.82
+   * - trunk chains and pads to the clock-gate taps (``clktrunk_gates_*``)
+     - 180
+     - 4.92
+   * - trunk chains and pads to the register region taps
+     - 114
+     - 3.22
+   * - trunk chains to the tiles, port chain and hub
+     - 40
+     - 1.35
+   * - region tap buffers
+     - 23
+     - 0.71
+   * - far-sink buffers, SRAM clock buffers, ECO clock-pin buffers
+     - 61
+     - 0.68
+   * - dummy loads
+     - 148
+     - 0.44
+   * - clock gates
+     - 38
+     - 0.08
+
+The trunk's pads exist to match the core's registers to the tiles' insertion: the gate taps
+carry 9 to 16 pads each in release 1.4, since a gate's own tree is short. By unit, the output buffer takes
+9.06 mW (7.48 mW of it its SRAMs), the pointing unit 7.29 mW, the combiner 5.79 mW, the sample
+input 5.00 mW, the weight memory 0.91 mW and the register file 0.90 mW.
+
+The flow added 17,561 cells to the 15,808 synthesized ones:
+
+.. list-table:: ``gsbf_core``, release 1.4, cells added after synthesis
+   :header-rows: 1
+
+   * - step
+     - cells
+     - area (um2)
+     - mW
+   * - clock trees, trunk, taps and balance
+     - 1,704
+     - 70,596
+     - 28.69
+   * - load, slew and fanout repair (3,168 ``wire`` ``sg13g2_buf_8`` on the broadcast and other
+       long nets, fanout trees)
+     - 5,891
+     - 111,994
+     - 10.04
+   * - partial-sum repeaters in the tile channels
+     - 672
+     - 9,754
+     - 1.65
+   * - hold repair
+     - 870
+     - 14,178
+     - 0.46
+   * - port buffers
+     - 380
+     - 2,963
+     - 0.17
+   * - SRAM read-data buffers (BU-3)
+     - 494
+     - 4,864
+     - 0.07
+   * - setup repair
+     - 26
+     - 552
+     - 0.02
+   * - reset tree
+     - 292
+     - 4,652
+     - 0.00
+   * - tie cells and antenna diodes
+     - 7,232
+     - 47,527
+     - 0.00
+
+Of these, the dummy loads serve no timing need, and the ``sg13g2_buf_16`` of the trees and the
+trunk's pads are far larger than their loads: a leaf drives 5.8 sinks, and a pad drives the
+next pad 10 um away. The long-wire buffers are held by the flow's slew target of 0.75 ns, and
+their size was not tried in a routed run. The hold cells are few and small.
+
 Recovery
 --------
 
@@ -238,3 +374,100 @@ Repair of the core's loads with ``sg13g2_buf_8`` and ``sg13g2_buf_16`` kept out 
 repair stage on the same global placement) took the combinational estimate from 17.6 to
 16.0 mW and 24,000 um2 of area out, but the placed setup from -0.36 to -0.44 ns, with 697 cells
 sized up. It was not taken in this release.
+
+The tile was routed twice with this tree (``build`` of the development worktree, both from the
+same tree stage). Its history region stayed at 86.2% after global routing, and the registers
+sit at 1.23 to 1.50 ns, mean 1.44 ns, at the slow corner (0.52 ns at the fast). The routed
+tile missed sign-off both times:
+
+.. list-table:: ``gsbf_tile`` with the 65 um tree, routed
+   :header-rows: 1
+
+   * - final ECO margins (load / setup)
+     - flow's final setup
+     - sign-off
+   * - 5% / 0.03 ns (release 1.4's)
+     - +0.004 ns
+     - electrical: ``input330`` 322.5 fF and ``input264`` 304 fF against 300 fF (port buffers
+       ``sg13g2_buf_1`` of two ``bc_data`` bits); setup -0.011 ns, ``tile_qy`` to
+       ``g_unit[3].u_beam_unit.tap[43]_reg``
+   * - 20% / 0.06 ns
+     - -0.023 ns (-0.004 ns after the tie-cell ECO)
+     - electrical: 6 port buffers over 300 fF (worst ``input362``, 335.4 fF); setup
+       -0.026 ns, ``tile_qx`` to ``g_unit[3].u_beam_unit.tap[44]_reg``; 26 checks pass,
+       ``record`` fails with the two; power 41.826 mW, clock network 8.158 mW
+       (``runs/power_tile_tree65.txt``)
+
+The larger margins made the ECO buffer 103 nets and route 222 again, and the rerouted nets came
+out longer than the ECO had estimated. Both misses are at ports whose buffers the ECO does not
+size: the broadcast bits' ``sg13g2_buf_1`` port buffers each drive one register, over nets
+that release 1.4's routing kept under 300 fF and these routes did not (the cause was not
+traced), and the ``tile_qx`` and ``tile_qy`` paths are timed by ``set_max_delay`` alone. The tile keeps release 1.4's tree until one of them is fixed
+at its cause, for example a larger port buffer for an input whose register lies far from the
+port. At sign-off the new tree saves 1.14 mW a tile (4.5 mW in the core's figure), of which
+1.22 mW is the clock network's 13%.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - power (mW)
+     - setup / hold (ns)
+     - cells (own)
+   * - release 1.4, rebuilt on 2026-12-28
+     - aa8e478 (release 1.4's flow)
+     - both sign-offs: tile ``SIGNOFF PASS``, core power check and its record as in release 1.4
+     - core 242.259, tile 42.964
+     - core +0.034 / +0.022, tile +0.071 / +0.044
+     - core 33,365, tile 41,634
+   * - tile, 65 um tree, release 1.4's ECO margins
+     - 5da34f3 with the tree of 3e6cde4
+     - tile sign-off: fails electrical and slack (stopped after those)
+     - not read
+     - tile -0.011 / not read
+     - not read
+   * - tile, 65 um tree, ECO margins 20% / 0.06 ns
+     - 3e6cde4
+     - tile sign-off: ``SIGNOFF FAIL`` on slack, electrical and record, 26 pass
+     - tile 41.826
+     - tile -0.026 / +0.035
+     - 41,302
+   * - core run 23: core trees of ``buf_4`` and ``buf_8``, ``buf_4`` pads, on release 1.4's tile
+     - the core-clock commit
+     - RUN23_STAGE
+     - RUN23_POWER
+     - RUN23_SLACK
+     - RUN23_CELLS
+
+What remains
+~~~~~~~~~~~~
+
+Against the target of 218 mW, 24.3 mW below release 1.4:
+
+- The core's clock trees: the tree stage's estimate fell by 14.8 mW (34.1 to 19.3 mW). Release
+  1.4's clock read 28.8 mW at sign-off against 34.1 mW estimated, so about 12.5 mW of the cut
+  may reach sign-off (estimate, until run 23 is signed off).
+- The tile's tree: 1.14 mW a tile at sign-off, 4.5 mW in the core's figure, once its two port
+  misses are fixed.
+- That leaves about 7 mW (estimate). The next contributors in size are the core's long-wire
+  buffers (3,168 ``sg13g2_buf_8`` ``wire`` buffers of repair and 8.4 mW of ``sg13g2_buf_8``
+  data buffers in all), where repair with smaller buffers cut the combinational estimate by
+  1.7 mW but placed setup by 0.08 ns, and the tile's load, slew and fanout buffers (2.3 to
+  2.7 mW a tile).
+- The rest cannot be cut without changing the function: the tiles' 3,201 flops (21.7 mW a
+  tile) take new data every cycle, since each beam unit forms two beams a sample and its
+  broadcast word changes every cycle; the tiles' logic (7.1 mW a tile) is the beam datapath;
+  the output SRAMs (1.87 mW each) are written and read once a beat; the weight SRAMs are idle
+  outside pointing loads (0.12 mW each). The core's flops (18.8 mW) are mostly the sample,
+  pointing, combine and output pipelines, which move every cycle. Its wide held words are
+  behind clock gates already; registers that hold on an enable every other cycle, such as the
+  pointing unit's 320 accumulator bits, are a small share (not measured on their own).
+
+Not done: the per-unit figures of the core's data buffers (which nets they serve), and a flow
+estimate with the workload's activity in place of a flat 0.1, which would let data-side changes
+be judged before routing.

@@ -189,13 +189,13 @@ CORE_HOLD_MARGIN := 0.05
 CORE_SRAM_DOUT_BUFFER := sg13g2_buf_2
 CORE_SRAM_DOUT_BUFFER_UM := 120
 CORE_CTS_TRUNK_BUFFER := sg13g2_buf_16
-# Release 1.4's trees and trunk were sg13g2_buf_16 throughout (1,581 cells, about 29 mW at
+# Release 1.4's trees and trunk were sg13g2_buf_16 throughout (1,511 cells, 27.9 mW at
 # sign-off), since the builder takes the largest buffer that it is offered. The trees now get
 # sg13g2_buf_4 and sg13g2_buf_8, leaves start small and take sg13g2_buf_8 above 0.13 ns of
-# slew at the slow corner (37 of about 840 on the probe), and the pads, which drive only the
+# slew at the slow corner (36 of the 331 leaves in run 23), and the pads, which drive only the
 # next pad or the first stage a cell apart, are sg13g2_buf_4. At the tree stage the clock's
-# power estimate fell from 32.8 to 19.1 mW, with the register clock-pin slew at 89 ps (typical)
-# against 72 ps (runs/power.rst).
+# power estimate fell from 34.1 to 19.3 mW, with the register clock-pin slew at 89 ps
+# (typical) against 75 ps (runs/power.rst).
 CORE_CTS_PAD_BUFFER := sg13g2_buf_4
 CORE_CTS_ROOT_BUFFER := sg13g2_buf_8
 CORE_CTS_TREE_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
