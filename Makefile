@@ -216,6 +216,21 @@ power-breakdown:
 	  --block gsbf_tile=build/signoff/gsbf_tile/report.json \
 	  --title "gsbf_core at sign-off" --out $(POWER_DIR)/gsbf_core.txt
 
+# The flow's estimate at the tree stage, for judging a change before routing
+POWER_ESTIMATE_ENV = env TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) LIB_TYP=$(LIB_TYP) \
+  PLATFORM_DIR=$(PLATFORM_DIR) ESTIMATE=placement INPUT_ACTIVITY=0.1
+.PHONY: power-estimate-tile power-estimate-core
+power-estimate-tile:
+	@mkdir -p $(POWER_DIR)
+	$(POWER_ESTIMATE_ENV) DATABASE=$(TILE_DIR)/4_cts.odb MACRO_LEFS= MACRO_LIBS_TYP= \
+	  SDC=$(TILE_SDC) REPORT=$(POWER_DIR)/gsbf_tile_estimate.txt $(OPENROAD) flow/power_estimate.tcl
+
+power-estimate-core:
+	@mkdir -p $(POWER_DIR)
+	$(POWER_ESTIMATE_ENV) DATABASE=$(CORE_DIR)/4_cts.odb MACRO_LEFS="$(SRAM_LEF) $(CORE_TILE_LEF)" \
+	  MACRO_LIBS_TYP="$(SRAM_LIB_TYP) $(CORE_TILE_VIEWS)/gsbf_tile_typ.lib" SDC=$(CORE_SDC) \
+	  REPORT=$(POWER_DIR)/gsbf_core_estimate.txt $(OPENROAD) flow/power_estimate.tcl
+
 # SIGN-OFF
 # Both levels from the committed files to GDS, sign-off on each and the project's own checks.
 .PHONY: signoff

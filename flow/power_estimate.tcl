@@ -1,11 +1,5 @@
-# The flow's power estimate of a placed or routed database at the typical corner, used to judge
-# a change before routing. Parasitics come from placement (or from global routing's guides when
-# ESTIMATE=global_route), the clocks are propagated, and every input toggles at INPUT_ACTIVITY
-# of the clock. It is an estimate: sign-off's power check, on the extracted final netlist and the
-# simulated workload, is the figure that counts.
-#
-# Environment: DATABASE, TECH_LEF, SC_LEF, LIB_TYP, MACRO_LEFS, MACRO_LIBS_TYP, SDC, PLATFORM_DIR,
-# ESTIMATE (placement or global_route), INPUT_ACTIVITY, REPORT (the file written).
+# An estimate for judging a change before routing: every input toggles at INPUT_ACTIVITY of the
+# clock, so only the clock network's figure is close to sign-off's.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {

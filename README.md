@@ -136,5 +136,7 @@ Other targets:
 | `make congestion-tile` | history-region congestion after global routing |
 | `make handoff` | the chip top's files in `build/handoff/`: GDS, LEF with antenna figures, Liberty and SPEF at slow, typical and fast, netlists with and without supplies, SDC for `func` and `shift` |
 | `make check-views` | the core's Liberty against its netlist and SPEF on the port paths, slow and fast (`runs/core_views.rst`) |
+| `make power-estimate-tile`, `power-estimate-core` | the flow's power estimate of the tree stage (typical corner, placement parasitics, a flat input activity), for judging a change before routing |
+| `make power-breakdown` | sign-off's power of each level by kind of cell, unit, clock part and flow step, in `build/power/` |
 | `make check-antenna-strict GDS=... TOP=...` | the kit's antenna deck in its stricter form (`runs/antenna_strict.rst`) |
 | `python3 model/test_model.py` | self-checks of the reference model |
