@@ -180,6 +180,12 @@ inverters of the dummy loads and the 38 clock gates.
      - 38
      - 0.08
 
+Sign-off's own groups read clock 28.966 mW, sequential 18.786 mW, combinational 14.698 mW,
+macros 179.809 mW (tiles and SRAMs) and leakage 0.013 mW. Its clock group is 0.20 mW above the
+named clock cells, since it takes every cell that the timer finds on the clock network. The
+rebuilt core's sign-off ended ``SIGNOFF OPEN`` on the die-area goal alone with release 1.4's
+figures (setup +0.033898 ns, hold +0.022349 ns, power 242.259 mW).
+
 The trunk's pads exist to match the core's registers to the tiles' insertion: the gate taps
 carry 9 to 16 pads each in release 1.4, since a gate's own tree is short. By unit, the output buffer takes
 9.06 mW (7.48 mW of it its SRAMs), the pointing unit 7.29 mW, the combiner 5.79 mW, the sample
