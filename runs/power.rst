@@ -413,6 +413,28 @@ at its cause, for example a larger port buffer for an input whose register lies 
 port. At sign-off the new tree saves 1.14 mW a tile (4.5 mW in the core's figure), of which
 1.22 mW is the clock network's 13%.
 
+Small items
+-----------
+
+- The core's TopMetal1 and TopMetal2 supply pins carried, besides the flow's 10 um pin at each
+  strap end, a pin of the layer's least width (1.64 um on TopMetal1) that pdngen makes itself,
+  and the abstract nested one in the other. The power-grid stage now removes pdngen's pins
+  before it makes its own: the grid database of run 23 holds 160 ``VDD`` and 161 ``VSS`` shapes,
+  each 10 um long, where release 1.4's held 320 and 322.
+- ``make -o abstract-tile`` let the core's extraction and ECO stages read the tile's Liberty
+  views as they stood. ``flow/stage.sh`` has a check mode (``STAGE_CHECK=1``), and those five
+  core stages first run the tile's Liberty stages in it (``TILE_VIEWS_CURRENT``). On a copy of
+  the tile's build folder the check passed with the views current and failed, naming
+  ``abstract_slow``, after one line was added to the slow SPEF.
+- ``check-flat-timing`` and ``check-clocks`` run in folders of their own (``flat_timing`` and
+  ``flat_clocks``), and a flat session is reused only while its inputs hold the same bytes,
+  where it went by size and date before.
+- The core's own timing views differed between release 1.3's and release 1.4's builds by 0.3 ps
+  in 8 lines a corner. Written three times from this rebuild's ``6_final.odb`` (the build's own
+  stage and two side by side at eight threads), the slow, typical and fast views agree byte for
+  byte, and so do their SPEF files but for the date line. The difference was not reproduced and
+  its cause is not known; it stays open.
+
 Runs
 ~~~~
 
