@@ -303,8 +303,9 @@ The clock changes made for lower power (the tile's tree with 65 um clusters, a b
 200 um and no dummy loads; the core's trees of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with leaves
 sized from their slew, and ``sg13g2_buf_4`` pads in the trunk) were each reviewed against the
 requirements and the plan's new clock paragraph before their first decided run, by working
-cases through them. The tile's change was then routed and missed its sign-off
-(``runs/power.rst``), so the plan keeps release 1.4's tile tree for now. The tile's and the core's reviews found these faults. Cases that were worked and hold:
+cases through them. Both were then routed: the tile's missed its sign-off at two ports and the
+core's (run 23) missed hold at the output SRAMs' enables by 0.015 ns (``runs/power.rst``), so
+the plan keeps release 1.4's trees for now. The tile's and the core's reviews found these faults. Cases that were worked and hold:
 the tile boundary in flat timing (over 1.8 ns of room on the boundary budgets against 0.8 ns of
 worst port-register skew), the on-chip variation inside the tile (0.142 against 0.160 ns),
 scan shift at 40 ns, fanout, the pads' tracking between corners (under 0.1 ns at the fast

@@ -346,15 +346,7 @@ core's, since the core's registers are balanced to the tiles'. At the core the
 sinks are split into regions that hold no macro (the north band in two halves, the south band,
 the columns east of the tiles, each tile's clock pin, groups of clock gates), the tree builder
 makes a tree below a tap buffer in each, and a trunk of buffer chains through the channels joins
-the taps to the port. The trees below the taps are built from ``sg13g2_buf_4`` and
-``sg13g2_buf_8`` with no dummy loads. Every leaf starts as an ``sg13g2_buf_4`` and takes an
-``sg13g2_buf_8`` where its output slew at the slow corner would be above 0.13 ns (placement
-estimate), so that only the long clusters pay for a larger leaf. The trunk's stage and tap
-buffers stay ``sg13g2_buf_16`` for the 250 um stages, and its pads are ``sg13g2_buf_4``, since a
-pad drives only the next pad or the chain's first stage buffer, a 10 um cell away. Release 1.4
-took ``sg13g2_buf_16`` for every tree and trunk buffer (1,581 cells). The chains are padded until
-the taps' mean arrivals agree on the mean of the slow arrival and the fast arrival scaled to the
-slow corner, since pads are nearly all cell delay and the long stages carry wire delay, a tile's
+the taps to the port. The chains are padded until the taps' mean arrivals agree, a tile's
 counting its view's insertion delay and a gate group's the registers behind the gates, and the
 output register's clock gate is clocked 0.2 ns late for ``bo_ready``. The SRAMs are hung on the
 register tree through a buffer each. The weight SRAMs are clocked three buffer levels above the
@@ -365,6 +357,12 @@ they are clocked at the registers' mean arrival (slow corner), where their enabl
 (``clk``) or 150 um (``hclk``) from its leaf gets a buffer halfway, for the clock-pin slew limit,
 and the ECO puts a buffer beside any register clock pin still above 0.15 ns of slew at the slow
 corner.
+
+The core's trees below the taps use ``sg13g2_buf_16`` throughout, as the tree builder chooses
+when it is offered that cell, and so do the trunk's pads. Trees of ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` with leaves sized from their slew and ``sg13g2_buf_4`` pads (core run 23) cut
+the clock network from 28.8 to 16.2 mW at sign-off but left the output SRAMs' enables 0.015 ns
+short on hold (``runs/power.rst``), so they are not yet the plan.
 
 Power grid. The tile has Metal1 rails and vertical Metal4 straps, which carry its VDD and VSS pins.
 The core has TopMetal2 horizontal and TopMetal1 vertical straps over the whole core, Metal5

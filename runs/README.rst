@@ -577,12 +577,13 @@ and the tile's abstract) set as in the ``image-core`` target.
    * - core
      - run 23: trees of ``sg13g2_buf_4`` and ``sg13g2_buf_8``, leaves sized from their slew,
        ``sg13g2_buf_4`` pads, on release 1.4's tile
-     - RUN23_COMMIT
-     - RUN23_STAGE_SHORT
-     - RUN23_WNS
-     - RUN23_TNS
-     - RUN23_HOLD
+     - 79f7891
+     - routed with hand-off views; core sign-off fails hold alone (-0.015 ns, ``bo_ready`` to
+       output SRAM ``A_MEN``); power 229.427 mW; not taken
+     - +0.021 (flow)
      - 0
-     - RUN23_DRC
+     - -0.015 (fast, sign-off)
+     - 0
+     - 0
      -
      - ``power.rst``

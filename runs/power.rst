@@ -416,11 +416,13 @@ port. At sign-off the new tree saves 1.14 mW a tile (4.5 mW in the core's figure
 Small items
 -----------
 
-- The core's TopMetal1 and TopMetal2 supply pins carried, besides the flow's 10 um pin at each
+- The core's TopMetal1 and TopMetal2 supply pins carry, besides the flow's 10 um pin at each
   strap end, a pin of the layer's least width (1.64 um on TopMetal1) that pdngen makes itself,
-  and the abstract nested one in the other. The power-grid stage now removes pdngen's pins
-  before it makes its own: the grid database of run 23 holds 160 ``VDD`` and 161 ``VSS`` shapes,
-  each 10 um long, where release 1.4's held 320 and 322.
+  which the abstract nests in the other. Run 23's power-grid stage removed pdngen's pins before
+  making its own, and its grid database held 160 ``VDD`` and 161 ``VSS`` shapes, each 10 um
+  long, where release 1.4's holds 320 and 322. The fix changes the core's database, so it went
+  back with run 23's clock change and lands with the next core run that signs off (commit
+  5da34f3, ``flow/core/pdn.tcl``); release 1.4's LEF still has the nested shapes.
 - ``make -o abstract-tile`` let the core's extraction and ECO stages read the tile's Liberty
   views as they stood. ``flow/stage.sh`` has a check mode (``STAGE_CHECK=1``), and those five
   core stages first run the tile's Liberty stages in it (``TILE_VIEWS_CURRENT``). On a copy of
@@ -434,6 +436,28 @@ Small items
   stage and two side by side at eight threads), the slow, typical and fast views agree byte for
   byte, and so do their SPEF files but for the date line. The difference was not reproduced and
   its cause is not known; it stays open.
+
+Core run 23
+~~~~~~~~~~~
+
+Run 23 is the core's clock change alone on release 1.4's tile (the tile's tree kept as it was),
+built from the floorplan on in a worktree of its own. Its clock network draws 16.21 mW at
+sign-off against release 1.4's 28.77 mW, and the macro 229.427 mW against 242.259 mW, 5.3% less
+(``runs/power_core_run23.txt``). The leaves fell from 10.54 to 5.69 mW, the branches from 6.82
+to 3.89 mW and the trunk from 9.49 to 4.99 mW, and the dummy loads are gone.
+
+It does not hold closure. Sign-off misses hold at the fast corner by 0.015 ns on four
+endpoints, all from ``bo_ready`` into the output SRAMs' ``A_MEN``, the window that the second
+ECO sizes its hold cells for. With the new tree the ECO found these pins 0.085 to 0.126 ns
+short on hold with 0.35 to 0.50 ns of setup, and each ``sg13g2_buf_1`` that it may add gains
+0.040 ns of hold for 0.125 ns of setup, so it stopped at 2 or 3 cells with -0.021 to +0.020 ns
+expected. Release 1.4's build left these pins +0.022 ns at sign-off. The enables' window is
+set by the output SRAMs' clock against the registers' mean (``CORE_SRAM_GATE_LAG``, 4 delay
+buffers a pin in run 23); the window was not rebalanced in this session. Main therefore keeps
+release 1.4's core flow, and the change stays on record here and in the flow of commit
+79f7891 (``flow/core/cts.tcl``, ``flow/core/clock_trunk.tcl`` and the ``CORE_CTS_*`` settings of
+``flow/core/core.mk``) until a run closes it. Rebalancing that window, by the output SRAMs'
+clock lag or by a hold cell with a better ratio of fast to slow delay, is the next step.
 
 Runs
 ~~~~
@@ -466,11 +490,14 @@ Runs
      - tile -0.026 / +0.035
      - 41,302
    * - core run 23: core trees of ``buf_4`` and ``buf_8``, ``buf_4`` pads, on release 1.4's tile
-     - the core-clock commit
-     - RUN23_STAGE
-     - RUN23_POWER
-     - RUN23_SLACK
-     - RUN23_CELLS
+     - 79f7891
+     - core sign-off: fails slack on hold alone (fast, both modes, -0.015 ns, ``bo_ready`` to
+       the output SRAMs' ``A_MEN``, 4 endpoints); every other check that had ended when these
+       records were written passed (power, IR, routing, LVS, gate-level bench and more); own
+       checks not run
+     - core 229.427 (clock network 16.21)
+     - core hold -0.015 (fast); the flow's final read setup +0.021, hold -0.008
+     - core 33,185
 
 What remains
 ~~~~~~~~~~~~

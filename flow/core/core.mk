@@ -189,19 +189,6 @@ CORE_HOLD_MARGIN := 0.05
 CORE_SRAM_DOUT_BUFFER := sg13g2_buf_2
 CORE_SRAM_DOUT_BUFFER_UM := 120
 CORE_CTS_TRUNK_BUFFER := sg13g2_buf_16
-# Release 1.4's trees and trunk were sg13g2_buf_16 throughout (1,511 cells, 27.9 mW at
-# sign-off), since the builder takes the largest buffer that it is offered. The trees now get
-# sg13g2_buf_4 and sg13g2_buf_8, leaves start small and take sg13g2_buf_8 above 0.13 ns of
-# slew at the slow corner (36 of the 331 leaves in run 23), and the pads, which drive only the
-# next pad or the first stage a cell apart, are sg13g2_buf_4. At the tree stage the clock's
-# power estimate fell from 34.1 to 19.3 mW, with the register clock-pin slew at 89 ps
-# (typical) against 75 ps (runs/power.rst).
-CORE_CTS_PAD_BUFFER := sg13g2_buf_4
-CORE_CTS_ROOT_BUFFER := sg13g2_buf_8
-CORE_CTS_TREE_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
-CORE_CTS_LEAF_BUFFER := sg13g2_buf_4
-CORE_CTS_LEAF_LARGE := sg13g2_buf_8
-CORE_CTS_LEAF_SLEW := 0.13
 CORE_CTS_STAGE_LENGTH := 250
 CORE_CTS_WIRE_DELAY := 0.0007
 CORE_CTS_PAD_DELAY := 0.06
@@ -245,10 +232,7 @@ cts-core: place-core sram-view-fast-core
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) SRAM_GATE_TAPS="$(CORE_SRAM_GATE_TAPS)" \
 	  SRAM_GATE_LAG=$(CORE_SRAM_GATE_LAG) SRAM_GATE_BUFFER=$(CORE_SRAM_GATE_BUFFER) \
 	  SRAM_GATE_BUFFERS_MAX=$(CORE_SRAM_GATE_BUFFERS_MAX) \
-	  CTS_TRUNK_BUFFER=$(CORE_CTS_TRUNK_BUFFER) CTS_PAD_BUFFER=$(CORE_CTS_PAD_BUFFER) \
-	  CTS_ROOT_BUFFER=$(CORE_CTS_ROOT_BUFFER) CTS_TREE_BUFFERS="$(CORE_CTS_TREE_BUFFERS)" \
-	  CTS_LEAF_BUFFER=$(CORE_CTS_LEAF_BUFFER) CTS_LEAF_LARGE=$(CORE_CTS_LEAF_LARGE) \
-	  CTS_LEAF_SLEW=$(CORE_CTS_LEAF_SLEW) CTS_STAGE_LENGTH=$(CORE_CTS_STAGE_LENGTH) \
+	  CTS_TRUNK_BUFFER=$(CORE_CTS_TRUNK_BUFFER) CTS_STAGE_LENGTH=$(CORE_CTS_STAGE_LENGTH) \
 	  CTS_WIRE_DELAY=$(CORE_CTS_WIRE_DELAY) CTS_PAD_DELAY=$(CORE_CTS_PAD_DELAY) CTS_TRUNK_TOLERANCE=$(CORE_CTS_TRUNK_TOLERANCE) \
 	  CTS_SPOT_REACH=$(CORE_CTS_SPOT_REACH) CTS_TAP_OFFSETS="$(CORE_CTS_TAP_OFFSETS)" SRAM_DOUT_BUFFER=$(CORE_SRAM_DOUT_BUFFER) \
 	  SRAM_DOUT_BUFFER_UM=$(CORE_SRAM_DOUT_BUFFER_UM) $(OPENROAD) flow/core/cts.tcl

@@ -24,13 +24,12 @@ RTL changes were made after the freeze, each from a report (`doc/plan.rst`, RTL 
 
 Power. Release 1.4 draws 242.3 mW at the typical corner on the bench's workload: the four tiles
 at 43.0 mW each and 70.4 mW in the core's own cells, of which 28.8 mW is its clock network
-(`runs/power.rst`, where the power goes). After release 1.4, main's flow builds the core's clock
-trees from `sg13g2_buf_4` and `sg13g2_buf_8`, sizes each leaf from its slew and pads the trunk
-with `sg13g2_buf_4`, which cuts the clock's estimate at the tree stage from 34.1 to 19.3 mW.
-Its first run, core run 23 on release 1.4's tile, had not reached sign-off when these records
-were written, so every figure in the table comes from release 1.4, and release 1.5 (the power
-target of 218 mW) is open. A lighter tile tree saved 1.1 mW a tile at sign-off but missed the
-tile's sign-off at two ports, and the tile keeps release 1.4's tree for now.
+(`runs/power.rst`, where the power goes). Core run 23 built the core's clock trees from
+`sg13g2_buf_4` and `sg13g2_buf_8` with `sg13g2_buf_4` trunk pads and read 229.4 mW at sign-off
+(clock 16.2 mW), but missed hold at the output SRAMs' enables by 0.015 ns. A lighter tile tree
+saved 1.1 mW a tile but missed the tile's sign-off at two ports. Neither holds closure yet, so
+main keeps release 1.4's design, every figure in the table is release 1.4's, and the power
+target of release 1.5 (218 mW) is open.
 
 ## Targets and results
 
@@ -83,7 +82,7 @@ Earlier runs' figures are in the run records.
 | core die area | at most 6,040,000 um2 | 6,452,732 um2 (3,264 x 1,976.94 um) | core runs 13 to 22 | open |
 | outline aspect | near 1.6:1 (within 0.1) | 1.65 | core runs 13 to 22 | met |
 | channels between tiles | at most 30 um | 29.76 um | core runs | met |
-| macro power at the workload, typical (`power_mw`) | at most 218 mW (release 1.5) | 242.259 mW; run 23 not yet measured | core sign-off, release build, 69710b7; `runs/power.rst` | open |
+| macro power at the workload, typical (`power_mw`) | at most 218 mW (release 1.5) | 242.259 mW; core run 23 229.427 mW, which misses hold by 0.015 ns | core sign-off, release build, 69710b7; run 23 at 79f7891; `runs/power.rst` | open |
 | tile power at the workload | below 42.964 mW (release 1.5) | 42.964 mW; 41.826 mW with a 65 um tree that misses sign-off | tile sign-off, release build, 69710b7; development tile of 3e6cde4 | open |
 | tile cells (planned 18,000 at 8 beam units) | estimate | 36,279 synthesized, 41,634 placed | tile sign-off, release build, 69710b7 | see `doc/plan.rst`, Sizes |
 
