@@ -293,7 +293,7 @@ with other settings, in scratch folders):
      - 1.42 (0.23) ns
      - 62 ps
      - 88.9%
-   * - 65 um, 200 um, no (taken)
+   * - 65 um, 200 um, no (routed)
      - 581
      - 9.03
      - 1.42 (0.24) ns
@@ -314,7 +314,7 @@ with other settings, in scratch folders):
 
 Leaves of ``sg13g2_buf_2`` would save the most but come within 9 ps of the 150 ps clock-pin
 limit before routing. Clusters of 80 um put one GCell of the history region at 93.5% after
-global routing. The tile takes 65 um clusters, a buffer every 200 um and no dummy loads. The
+global routing. The routed trial took 65 um clusters, a buffer every 200 um and no dummy loads. The
 repair's power recovery (``repair_timing -recover_power``) resized 122 cells of the tile for
 0.1% of area and was not taken.
 
@@ -365,7 +365,7 @@ placement, against release 1.4's tree stage rebuilt from aa8e478:
      - 34.08
      - 75 ps
      - -0.014 / +0.030 ns
-   * - release 1.5 candidate
+   * - run 23
      - 1,513
      - 19.16
      - 89 ps
@@ -379,7 +379,7 @@ fall from about 150 ``sg13g2_buf_16`` to ``sg13g2_buf_4``, and the trunk from 8.
 Repair of the core's loads with ``sg13g2_buf_8`` and ``sg13g2_buf_16`` kept out (a probe of the
 repair stage on the same global placement) took the combinational estimate from 17.6 to
 16.0 mW and 24,000 um2 of area out, but the placed setup from -0.36 to -0.44 ns, with 697 cells
-sized up. It was not taken in this release.
+sized up. It was not taken.
 
 The tile was routed twice with this tree (``build`` of the development worktree, both from the
 same tree stage). Its history region stayed at 86.2% after global routing, and the registers
