@@ -23,7 +23,6 @@ namespace eval trunk {
   variable latency_fast
   variable corner_ratio 1.0
   variable offsets {}
-  variable pad_master ""
 }
 
 proc trunk::block {} {
@@ -504,9 +503,7 @@ proc trunk::set_corner_ratio {} {
 # the rest of the path.
 proc trunk::build_chain {name source path stages pads iterm master} {
   variable chain_source
-  variable pad_master
   set block [trunk::block]
-  set pad_object [expr {$pad_master eq "" ? $master : [[ord::get_db] findMaster $pad_master]}]
   set chain_source($name) $source
   set old_insts {}
   set old_nets {}
@@ -536,7 +533,7 @@ proc trunk::build_chain {name source path stages pads iterm master} {
       set index [expr {min($cells - 1, $start + int(round(($k - $pads) * $step)))}]
     }
     lassign [trunk::cell_xy [lindex $path $index]] x y
-    set inst [odb::dbInst_create $block [expr {$k <= $pads ? $pad_object : $master}] clktrunk_${name}_$k]
+    set inst [odb::dbInst_create $block $master clktrunk_${name}_$k]
     set net [odb::dbNet_create $block clknet_trunk_${name}_$k]
     $net setSigType CLOCK
     [$inst findITerm A] connect $previous

@@ -189,19 +189,6 @@ CORE_HOLD_MARGIN := 0.05
 CORE_SRAM_DOUT_BUFFER := sg13g2_buf_2
 CORE_SRAM_DOUT_BUFFER_UM := 120
 CORE_CTS_TRUNK_BUFFER := sg13g2_buf_16
-# Release 1.4's trees and trunk were sg13g2_buf_16 throughout (1,581 cells, about 29 mW at
-# sign-off), since the builder takes the largest buffer that it is offered. The trees now get
-# sg13g2_buf_4 and sg13g2_buf_8, leaves start small and take sg13g2_buf_8 above 0.13 ns of
-# slew at the slow corner (37 of about 840 on the probe), and the pads, which drive only the
-# next pad or the first stage a cell apart, are sg13g2_buf_4. At the tree stage the clock's
-# power estimate fell from 32.8 to 19.1 mW, with the register clock-pin slew at 89 ps (typical)
-# against 72 ps (runs/power.rst).
-CORE_CTS_PAD_BUFFER := sg13g2_buf_4
-CORE_CTS_ROOT_BUFFER := sg13g2_buf_8
-CORE_CTS_TREE_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
-CORE_CTS_LEAF_BUFFER := sg13g2_buf_4
-CORE_CTS_LEAF_LARGE := sg13g2_buf_8
-CORE_CTS_LEAF_SLEW := 0.13
 CORE_CTS_STAGE_LENGTH := 250
 CORE_CTS_WIRE_DELAY := 0.0007
 CORE_CTS_PAD_DELAY := 0.06
@@ -245,10 +232,7 @@ cts-core: place-core sram-view-fast-core
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) SRAM_GATE_TAPS="$(CORE_SRAM_GATE_TAPS)" \
 	  SRAM_GATE_LAG=$(CORE_SRAM_GATE_LAG) SRAM_GATE_BUFFER=$(CORE_SRAM_GATE_BUFFER) \
 	  SRAM_GATE_BUFFERS_MAX=$(CORE_SRAM_GATE_BUFFERS_MAX) \
-	  CTS_TRUNK_BUFFER=$(CORE_CTS_TRUNK_BUFFER) CTS_PAD_BUFFER=$(CORE_CTS_PAD_BUFFER) \
-	  CTS_ROOT_BUFFER=$(CORE_CTS_ROOT_BUFFER) CTS_TREE_BUFFERS="$(CORE_CTS_TREE_BUFFERS)" \
-	  CTS_LEAF_BUFFER=$(CORE_CTS_LEAF_BUFFER) CTS_LEAF_LARGE=$(CORE_CTS_LEAF_LARGE) \
-	  CTS_LEAF_SLEW=$(CORE_CTS_LEAF_SLEW) CTS_STAGE_LENGTH=$(CORE_CTS_STAGE_LENGTH) \
+	  CTS_TRUNK_BUFFER=$(CORE_CTS_TRUNK_BUFFER) CTS_STAGE_LENGTH=$(CORE_CTS_STAGE_LENGTH) \
 	  CTS_WIRE_DELAY=$(CORE_CTS_WIRE_DELAY) CTS_PAD_DELAY=$(CORE_CTS_PAD_DELAY) CTS_TRUNK_TOLERANCE=$(CORE_CTS_TRUNK_TOLERANCE) \
 	  CTS_SPOT_REACH=$(CORE_CTS_SPOT_REACH) CTS_TAP_OFFSETS="$(CORE_CTS_TAP_OFFSETS)" SRAM_DOUT_BUFFER=$(CORE_SRAM_DOUT_BUFFER) \
 	  SRAM_DOUT_BUFFER_UM=$(CORE_SRAM_DOUT_BUFFER_UM) $(OPENROAD) flow/core/cts.tcl
@@ -347,20 +331,6 @@ CORE_ECO_HOLD_CELLS_MAX := 8
 # counts bo_ready from the mean over the tiles' registers too, 0.018 ns later in run 20.
 CORE_ECO_HOLD_PIN_MARGIN := 0.025
 CORE_ECO_HOLD_SETUP_MARGIN := 0.08
-# Cells given per pin, which replace the estimate above, and the drivers in front of them. With
-# the buf_4/buf_8 trees of run 23 the estimate put 2 or 3 buf_1 at each enable, and sign-off read
-# hold -0.015 to -0.0001 ns at the fast corner. Flat timing counts bo_ready from the mean over
-# the tiles' registers as well, 0.076 ns later in effect, so with one more buf_1 at each it read
-# setup -0.049 ns at SRAM 1 high. The a21o_1 in front of each enable drives a 33 to 59 fF wire at
-# 0.19 to 0.31 ns of slew at the slow corner: an a21o_2 and a buf_16 after it win about 0.09 ns of
-# setup for 0.016 ns of hold. The lists come from timing the candidates on run 24's extraction.
-CORE_ECO_HOLD_CELLS := u_out_buffer.u_sram0_high.u_macro/A_MEN sg13g2_buf_2,sg13g2_buf_1,sg13g2_buf_4 \
-  u_out_buffer.u_sram0_low.u_macro/A_MEN sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_1,sg13g2_buf_4 \
-  u_out_buffer.u_sram1_high.u_macro/A_MEN sg13g2_buf_4,sg13g2_buf_4,sg13g2_buf_4,sg13g2_buf_4 \
-  u_out_buffer.u_sram1_low.u_macro/A_MEN sg13g2_buf_4,sg13g2_buf_4,sg13g2_buf_2,sg13g2_buf_4
-CORE_ECO_SIZE_CELLS := u_out_buffer.cell_322 sg13g2_a21o_2 wire6099 sg13g2_buf_16 \
-  u_out_buffer.cell_251 sg13g2_a21o_2 wire6104 sg13g2_buf_16 \
-  u_out_buffer.cell_250 sg13g2_a21o_2 wire6105 sg13g2_buf_16
 # Tile inputs that get a second antenna diode on the core's side (reason in eco_final.tcl):
 # the strict antenna deck's net above 220 in runs 19 and 21.
 CORE_ECO_DIODE_PINS := u_tile1/bc_data[123]
@@ -382,7 +352,7 @@ eco-final-core: extract-eco-core
 	  ECO_HOLD_PINS="$(CORE_ECO_HOLD_PINS)" ECO_HOLD_CELL=$(CORE_ECO_HOLD_CELL) \
 	  ECO_HOLD_CELL_SLOW=$(CORE_ECO_HOLD_CELL_SLOW) ECO_HOLD_CELLS_MAX=$(CORE_ECO_HOLD_CELLS_MAX) \
 	  ECO_HOLD_CELL_FAST=$(CORE_ECO_HOLD_CELL_FAST) ECO_HOLD_PIN_MARGIN=$(CORE_ECO_HOLD_PIN_MARGIN) \
-	  ECO_HOLD_SETUP_MARGIN=$(CORE_ECO_HOLD_SETUP_MARGIN) ECO_HOLD_CELLS="$(CORE_ECO_HOLD_CELLS)" ECO_SIZE_CELLS="$(CORE_ECO_SIZE_CELLS)" ECO_DIODE_PINS="$(CORE_ECO_DIODE_PINS)" \
+	  ECO_HOLD_SETUP_MARGIN=$(CORE_ECO_HOLD_SETUP_MARGIN) ECO_DIODE_PINS="$(CORE_ECO_DIODE_PINS)" \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco_final.tcl
 

@@ -95,11 +95,11 @@ foreach inst [$block getInsts] {
 }
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_TREE_BUFFERS) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -dont_use_dummy_load -repair_clock_nets
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
 report_cts -out_file $reports/cts_tree.txt
 
 # FAR SINKS
@@ -179,30 +179,9 @@ read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
-
-# LEAF SIZES
-# Leaves are built small and sized from their loads: a leaf whose output slew at the slow
-# corner is above CTS_LEAF_SLEW takes the larger buffer, so that the few long clusters meet the
-# clock-pin slew limit without every leaf paying for them.
-set leaf_large [[ord::get_db] findMaster $::env(CTS_LEAF_LARGE)]
-set resized 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]] ||
-      [[$inst getMaster] getName] ne $::env(CTS_LEAF_BUFFER)} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/X]
-  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::env(CTS_LEAF_SLEW)} {
-    $inst swapMaster $leaf_large
-    incr resized
-  }
-}
-utl::info FLW 95 "$resized leaf buffers above $::env(CTS_LEAF_SLEW) ns of slew take $::env(CTS_LEAF_LARGE)"
-estimate_parasitics -placement
 trunk::measure_taps [trunk::tile_insertion $::env(MACRO_LIBS_SLOW) slow] \
   [trunk::tile_insertion $::env(MACRO_LIBS_FAST) fast]
 set trunk::offsets $::env(CTS_TAP_OFFSETS)
-set trunk::pad_master $::env(CTS_PAD_BUFFER)
 set trunk_lines [trunk::build_trunk $clock_port_net $::env(CTS_STAGE_LENGTH) \
   $::env(CTS_WIRE_DELAY) $::env(CTS_PAD_DELAY) $::env(CTS_TRUNK_TOLERANCE) $::env(CTS_TRUNK_BUFFER) \
   $::env(CTS_CLUSTER_SIZE)]

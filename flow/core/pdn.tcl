@@ -133,12 +133,6 @@ foreach net_name {VDD VSS} {
   }
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
-
-  # pdngen gives each strap that reaches the die edge a pin of the layer's least width (1.64 um
-  # on TopMetal1), which the abstract then carried inside the 10 um pin below.
-  foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
-  }
   set count 0
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
