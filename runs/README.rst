@@ -587,3 +587,28 @@ and the tile's abstract) set as in the ``image-core`` target.
      - 0
      -
      - ``power.rst``
+   * - core
+     - run 24: run 23 from the first ECO on, hold cells counted per output SRAM enable
+     - 79f7891 with the counts of ``runs/power.rst`` (not committed on their own)
+     - core sign-off passes every check but the die-area goal and its record; power 229.43 mW;
+       flat timing fails (setup -0.049 ns, ``bo_ready`` to SRAM 1 high's enable); not taken
+     - +0.027 (sign-off)
+     - 0
+     - +0.021 (fast, sign-off)
+     - 0
+     - 0
+     -
+     - ``power.rst``
+   * - core
+     - run 25: run 24 with mixed hold cells and the a21o and wire buffer in front of them sized up
+     - 471dd45 (trial, reverted in 61549de)
+     - routed with hand-off views; flat timing fails (setup -0.028 ns, ``bo_ready`` to SRAM 0
+       low's enable); core sign-off passed every check that had ended (DRC still running);
+       not taken
+     - +0.045 (sign-off)
+     - 0
+     - +0.026 (fast, sign-off)
+     - 0
+     - 0
+     -
+     - ``power.rst``

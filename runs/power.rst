@@ -459,6 +459,97 @@ release 1.4's core flow, and the change stays on record here and in the flow of 
 ``flow/core/core.mk``) until a run closes it. Rebalancing that window, by the output SRAMs'
 clock lag or by a hold cell with a better ratio of fast to slow delay, is the next step.
 
+Core run 24: hold cells counted per pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 24 is run 23's database from the first ECO on, in the same worktree, with the second ECO
+given its count of ``sg13g2_buf_1`` hold cells per enable instead of the estimate (3, 3, 4 and
+4 for SRAM 0 high, 0 low, 1 high and 1 low). The counts came from run 23's own figures: from
+the first ECO's extraction to sign-off, each routed cell had given 0.031 to 0.045 ns of hold and
+cost 0.080 to 0.115 ns of setup, less setup than the 0.125 ns that the estimate assumes.
+
+Core sign-off then passed every check but the die-area goal and its record (which the release
+build rewrites): power 229.43 mW, setup +0.027 ns (slow, ``bo_ready`` into SRAM 1 high's enable),
+hold +0.021 ns (fast). BU-3 was not run; scan, clocks, views, floorplan, TopMetal2 and the strict
+antenna deck (none above 1.1 times the limit, worst 205.1 against 200) passed. Flat timing
+failed:
+
+::
+
+    Endpoint: u_out_buffer.u_sram1_high.u_macro
+                                4.138    4.138   clock network delay (propagated)
+                                4.640    8.778 v input external delay
+    ...
+                                        -0.049   slack (VIOLATED)
+    FLAT FAIL: func slow: setup WNS -0.049 ns
+
+Flat timing counts ``bo_ready`` from the mean over every register, 4.138 ns at the slow corner,
+and with run 23's trunk the tiles' registers sit 0.33, 0.10, -0.18 and 0.16 ns from the core's
+own mean (3.783 ns), where release 1.4's trunk balanced them to its mean. The enables' setup
+in flat timing is 0.076 ns below sign-off's, and their four flat slacks were -0.049, -0.003,
++0.002 and +0.016 ns. With whole ``sg13g2_buf_1`` cells there is no count that meets both
+flat setup and sign-off hold at SRAM 1 high.
+
+Timing candidates on run 24's extraction (cells of the same footprint swapped in the timer,
+slacks at both corners) found the cause in front of the hold cells: the ``sg13g2_a21o_1`` that
+gates ``bo_ready`` into each enable drives a 33 to 59 fF wire at 0.19 to 0.31 ns of slew at the
+slow corner. An ``sg13g2_a21o_2`` there, with an ``sg13g2_buf_16`` after it, gains about 0.09
+ns of flat setup for 0.016 ns of sign-off hold, and ``sg13g2_buf_2`` or ``sg13g2_buf_4`` hold
+cells trade in the same direction. Run 25 gives the second ECO those cells and sizes
+(``CORE_ECO_HOLD_CELLS`` and ``CORE_ECO_SIZE_CELLS`` in ``flow/core/core.mk``); the timer
+expected flat setup +0.035 to +0.067 ns and sign-off hold +0.020 to +0.032 ns at three of the
+pins, and SRAM 0 low was given a fourth cell whose effect was estimated only.
+
+Core run 25: sized drivers and mixed hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 25 is run 24 with those cells (trial commit 471dd45, reverted on main in 61549de). The second ECO
+placed 15 hold cells and resized 6 drivers, routed 90 nets again with no routing or antenna
+violation, and the flow's final extraction read setup -0.008 ns and fast hold +0.033 ns. At the
+four enables the timer on the flow's extraction read:
+
+.. list-table:: Output SRAM enables, run 25 (flow extraction; flat estimated as 0.076 ns below)
+   :header-rows: 1
+
+   * - enable
+     - cells
+     - setup (slow)
+     - hold (fast)
+   * - SRAM 0 high
+     - buf_2, buf_1, buf_4
+     - +0.091
+     - +0.021
+   * - SRAM 0 low
+     - buf_2, buf_4, buf_1, buf_4 behind a21o_2 and buf_16
+     - +0.048
+     - +0.059
+   * - SRAM 1 high
+     - 4 x buf_4 behind a21o_2 and buf_16
+     - +0.091
+     - +0.048
+   * - SRAM 1 low
+     - buf_4, buf_4, buf_2, buf_4 behind a21o_2 and buf_16
+     - +0.091
+     - +0.046
+
+Flat timing still failed: setup -0.028 ns at SRAM 0 low's enable, and -0.019 ns at
+``u_out_buffer.enable_held_low[0]_reg``, another endpoint behind ``bo_ready`` (+0.022 ns in run
+24). The sized drivers came out about 0.05 ns slower than the timer had expected on run 24's
+wires, once they were placed and routed again, and SRAM 0 low's fourth cell cost more setup
+than estimated. Core sign-off of run 25 had passed every check that had ended when this record
+was written, slack among them (setup +0.045 ns, hold +0.026 ns at fast); its DRC check was still
+running. The sum of its instance power list with the tiles' 4 x 42.964 mW is 229.44 mW (the
+check's own figure was not yet written).
+
+Runs 24 and 25 show that the enables' window is narrower than one hold cell once flat timing's
+reference is counted. The window is set by the clock: with run 23's trunk the tiles' registers
+sit up to 0.33 ns after the core's own mean, so flat timing counts ``bo_ready`` 0.076 ns later
+than sign-off does, where release 1.4's trunk kept the two within about 0.02 ns (0.018 ns in
+run 20). The next step is to
+balance run 23's trunk to the tiles' mean again at the tree stage (the cause of the imbalance
+was not traced), which widens the window by that much, and then to size the hold cells as in
+run 24. Main keeps release 1.4's design until then.
+
 Runs
 ~~~~
 
@@ -498,6 +589,20 @@ Runs
      - core 229.427 (clock network 16.21)
      - core hold -0.015 (fast); the flow's final read setup +0.021, hold -0.008
      - core 33,185
+   * - core run 24: run 23 with hold cells counted per enable
+     - 79f7891 and the counts above
+     - core sign-off passes every check but the die-area goal and its record; flat timing fails
+       (setup -0.049 ns); BU-3 and latency not run, the other own checks of the core pass
+     - core 229.43
+     - core +0.027 / +0.021 (sign-off)
+     - not read
+   * - core run 25: sized drivers and mixed hold cells at the enables
+     - 471dd45 (trial, reverted in 61549de)
+     - routed; flat timing fails (setup -0.028 ns); core sign-off passed every check that had
+       ended (DRC still running)
+     - core 229.44 (sum of the instance list)
+     - core +0.045 / +0.026 (sign-off)
+     - not read
 
 What remains
 ~~~~~~~~~~~~

@@ -26,7 +26,10 @@ Power. Release 1.4 draws 242.3 mW at the typical corner on the bench's workload:
 at 43.0 mW each and 70.4 mW in the core's own cells, of which 28.8 mW is its clock network
 (`runs/power.rst`, where the power goes). Core run 23 built the core's clock trees from
 `sg13g2_buf_4` and `sg13g2_buf_8` with `sg13g2_buf_4` trunk pads and read 229.4 mW at sign-off
-(clock 16.2 mW), but missed hold at the output SRAMs' enables by 0.015 ns. A lighter tile tree
+(clock 16.2 mW), but missed hold at the output SRAMs' enables by 0.015 ns. With the hold cells
+counted per enable (run 24) core sign-off passed but for the die-area goal, at 229.43 mW, and
+flat timing failed there instead (setup -0.049 ns; run 25, with sized drivers, -0.028 ns),
+because run 23's trunk leaves the tiles' registers up to 0.33 ns after the core's own mean. A lighter tile tree
 saved 1.1 mW a tile but missed the tile's sign-off at two ports. Neither holds closure yet, so
 main keeps release 1.4's design, every figure in the table is release 1.4's, and the power
 target of release 1.5 (218 mW) is open.
@@ -82,7 +85,7 @@ Earlier runs' figures are in the run records.
 | core die area | at most 6,040,000 um2 | 6,452,732 um2 (3,264 x 1,976.94 um) | core runs 13 to 22 | open |
 | outline aspect | near 1.6:1 (within 0.1) | 1.65 | core runs 13 to 22 | met |
 | channels between tiles | at most 30 um | 29.76 um | core runs | met |
-| macro power at the workload, typical (`power_mw`) | at most 218 mW (release 1.5) | 242.259 mW; core run 23 229.427 mW, which misses hold by 0.015 ns | core sign-off, release build, 69710b7; run 23 at 79f7891; `runs/power.rst` | open |
+| macro power at the workload, typical (`power_mw`) | at most 218 mW (release 1.5) | 242.259 mW; core run 24 229.43 mW, which fails flat timing by 0.049 ns | core sign-off, release build, 69710b7; runs 23 to 25 at 79f7891 and 471dd45; `runs/power.rst` | open |
 | tile power at the workload | below 42.964 mW (release 1.5) | 42.964 mW; 41.826 mW with a 65 um tree that misses sign-off | tile sign-off, release build, 69710b7; development tile of 3e6cde4 | open |
 | tile cells (planned 18,000 at 8 beam units) | estimate | 36,279 synthesized, 41,634 placed | tile sign-off, release build, 69710b7 | see `doc/plan.rst`, Sizes |
 
