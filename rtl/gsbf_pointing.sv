@@ -133,7 +133,7 @@ module gsbf_pointing
       count_reached <= !difference_negative;
       count_equal <= (&group_equal) && (sample_count[COUNT_BITS-1] == armed_count[COUNT_BITS-1]);
       armed <= arm || (armed && !switch_now);
-      staged <= !arm && (staged || load_done);
+      staged <= !arm && !switch_now && (staged || load_done);
       if (arm) begin
         late <= 1'b0;
       end else if (switch_now) begin

@@ -10,8 +10,9 @@ module gsbf_reset_sync #(
 
   logic [1:0] stages;
 
-  // Synchronous entry keeps every register that drives an SRAM pin clean around its
-  // clock edge while the reset asserts, so the SRAM contents survive the reset.
+  // Synchronous entry, with the weight SRAMs' enable and write registers taking the reset
+  // synchronously, keeps every weight SRAM pin clean around its clock edge while the reset
+  // asserts, so the weight SRAM contents survive the reset.
   if (SYNC_ASSERT) begin : g_sync_assert
     always_ff @(posedge clk) begin
       stages <= {stages[0], rst_in_n};

@@ -94,7 +94,10 @@ module gsbf_weight_mem
   end
 
   // SRAM INPUTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The registers that drive the SRAMs' enable and write pins take rst_n synchronously, so a
+  // reset reaches those pins through ordinary timed data paths and only just after an edge,
+  // and the access sampled at the edge after reset entry is the one issued before it.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_enable <= '0;
       sram_write <= 1'b0;

@@ -432,6 +432,7 @@ module gsbf_tb;
       for (int b = 0; b < sixteen; b++)
         h.acc[b] = {h.staged[b][11:0], 8'b0};
       h.armed = 1'b0;
+      h.staged_flag = 1'b0;
       h.active_pointing = h.armed_pointing;
       h.late = (n[47:0] != h.armed_count);
     end
