@@ -403,8 +403,9 @@ them in either order.
 
 After ``rst_n`` rises the first sample beat taken is the one at the third ``clk`` edge. The AHB
 side answers ERROR until it sees the core out of reset, at most 4 ``clk`` plus 3 ``hclk`` cycles
-after the rise, and always in the first ``hclk`` cycle after it. After ``hresetn`` rises the
-first AHB transfer taken is the one whose address phase is sampled at the fourth ``hclk`` edge.
+after the rise, and in either mode always to an address phase sampled at the first or second
+``hclk`` edge after it. After ``hresetn`` rises the first AHB transfer taken is the one whose
+address phase is sampled at the fourth ``hclk`` edge.
 Each reset may be asserted alone. The interface note, Clocks and resets, gives what each side
 does while the other is in reset.
 

@@ -23,8 +23,10 @@ Clocks and resets
      - 50 MHz (20 ns), 25 MHz in scan shift
      - AHB-Lite slave only
 
-The two clocks are asynchronous. Both resets are active low and asynchronous at the pins. Both
-clocks must run while either reset is low.
+The two clocks are asynchronous. In functional mode ``clk`` runs at up to 140 MHz and ``hclk`` at
+up to 50 MHz, with ``clk`` at least twice the frequency of ``hclk``. Both resets are active low and
+asynchronous at the pins. Both clocks must run while either reset is low, and ``hclk`` may stop
+between AHB transfers while both resets are high.
 
 ``rst_n`` is sampled by ``clk`` through a two-flop synchronizer, so the core enters and leaves
 reset on ``clk`` edges. The core is in reset from the second ``clk`` edge after ``rst_n`` falls
@@ -39,22 +41,26 @@ weights and phase accumulators (all zero), the sample history (all codes 0), and
 - every AHB access is answered ERROR, and an access in flight when the AHB side sees the reset is
   ended with ERROR. A write ended this way may or may not have been performed.
 
+The AHB side sees the reset at most 2 ``clk`` plus 3 ``hclk`` cycles after ``rst_n`` falls
+(3 ``hclk`` cycles in test mode). An address phase sampled from then on is answered ERROR, and a
+transfer in flight then starts its ERROR response within one more ``hclk`` cycle.
+
 After ``rst_n`` rises, the first beat that the core takes is the one sampled at the third ``clk``
 edge after the rise, and beats at the first two edges are ignored. The AHB side keeps answering
 ERROR until it has seen the core leave reset, which is at most 4 ``clk`` plus 3 ``hclk`` cycles
-after the rise. An AHB access whose address phase falls in the first ``hclk`` cycle after the rise
-is always answered ERROR. The core performs a request only after it has seen the request line low
-since its own reset ended, so a request that was answered ERROR is never performed later.
+after the rise. In either mode, an address phase sampled at the first or second ``hclk`` edge after
+``rst_n`` rises is answered ERROR. The core performs a request only after it has seen the request
+line low since its own reset ended, so a request that was answered ERROR is never performed later.
 
 ``hresetn`` resets the AHB side alone, through a synchronizer that asserts at once and releases at
 the second ``hclk`` edge after the rise. The core keeps its registers and goes on beamforming. A
 request that the core had already taken is completed inside the core (the held address, data and
 direction have no reset), and its answer is discarded. While the AHB side is in reset,
-``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is accepted: an address phase
-sampled in reset, or at one of the first three ``hclk`` edges after ``hresetn`` rises, is ignored,
-nothing is written, and its data phase completes at once with OKAY and read data 0. The first
-transfer taken is the one sampled at the fourth edge. After reset the AHB side
-raises no new request until the core's acknowledge from any earlier request has fallen.
+``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is 0, and no transfer is
+accepted: an address phase sampled in reset, or at one of the first three ``hclk`` edges after
+``hresetn`` rises, is ignored, nothing is written, and its data phase completes at once with OKAY
+and read data 0. The first transfer taken is the one sampled at the fourth edge. After reset the
+AHB side raises no new request until the core's acknowledge from any earlier request has fallen.
 
 With ``test_mode`` at 1 both reset synchronizers are bypassed, and each reset acts straight from
 its pin as it falls and as it rises. The ``clk`` domain is then in reset exactly while ``rst_n`` is
@@ -351,7 +357,8 @@ Sample input
 
 A beat is taken at a ``clk`` edge where ``smp_valid`` is 1. There is no backpressure. A beat with
 ``smp_first`` set is held as beat 0 and sets the held flag. The next beat without ``smp_first``
-is beat 1. It completes the sample, clears the flag and issues a slot. Two kinds of beat are
+is beat 1. It completes the sample, clears the flag and issues a slot. The slot issues at the
+``clk`` edge after the one that takes its beat 1. Two kinds of beat are
 framing errors, each counted once in ``FRAMING_ERRORS`` and never issued:
 
 - a beat without ``smp_first`` while the flag is clear,
@@ -382,10 +389,13 @@ advance with every slot, whatever ``enable`` is. The results go to two output ba
   next frame asks for the same bank again.
 - A started frame always completes, even if ``enable`` is cleared during it.
 - A bank is full when its frame's last slot has been written. Full banks are sent in the order in
-  which they filled, each as 256 beats in slot order.
-- A bank is empty again once its last beat is loaded into the output register. A frame start is
-  decided at the edge after the one that issues its first slot, from the bank states before that
-  edge, so a bank whose last beat loads at that same edge is still busy. ``enable`` is taken at that edge too.
+  which they filled, each as 256 beats in slot order. With the output idle, the first beat of a
+  full bank is loaded into the register that drives ``bo_data`` at edge 14 of the bank's last
+  slot, with edges numbered as under Latency.
+- A bank is empty again once its last beat is loaded into the register that drives ``bo_data``.
+  A frame start is decided at the edge after the one that issues its first slot, from the bank
+  states before that edge, so a bank whose last beat loads at that same edge is still busy.
+  ``enable`` is taken at that edge too.
 
 With no backpressure the stream keeps up with the input, one frame of 256 beats for every 512
 ``clk`` cycles at the full sample rate. A frame that is dropped never appears at the port, and
@@ -394,7 +404,7 @@ With no backpressure the stream keeps up with the input, one frame of 256 beats 
 Latency
 -------
 
-With cycle 0 the ``clk`` edge at which beat 1 of a sample is presented, the first-cycle beams of
+With edge 1 the ``clk`` edge that takes beat 1 of a sample, the first-cycle beams of
 that slot are written into the output SRAM at edge 11 and the second-cycle beams at edge 12. The
 latency is the same for every slot, and at most 15 cycles.
 
@@ -412,8 +422,11 @@ transfers. The slave answers ERROR, with the usual two-cycle response, to:
 
 Every other transfer crosses to the core by a request and acknowledge handshake and completes with
 OKAY after a number of wait states that depends on the two clocks and on the weight memory, about
-8 ``hclk`` cycles. Write data is taken in the first cycle of the data phase. Writes to read-only
-registers are ignored and answered OKAY. Unused register bits read 0.
+8 ``hclk`` cycles. The longest data phase is that of a weight access right behind another
+transfer, which ends fewer than 6 ``hclk`` plus 11 ``clk`` cycles after its address phase is
+sampled (at most 9 ``hclk`` cycles at 140 MHz and 50 MHz). Write data is taken in the first cycle
+of the data phase. Writes to read-only registers are ignored and answered OKAY. Unused register
+bits read 0.
 
 Address map
 -----------
@@ -495,11 +508,11 @@ Pointings
 Writing ``CTRL`` with ``arm`` set copies ``NEXT_POINTING`` and the 48-bit switch count into the
 armed registers, sets ``armed``, clears ``staged`` and ``late``, and starts a load of that pointing
 into the staging registers (four reads on each weight SRAM). ``staged`` is set when the load is
-complete. The switch happens at the first slot whose count n satisfies n - S >= 0, taken as a
-signed 48-bit difference with S the armed count, while ``armed`` and ``staged`` are both set. At
-that slot every beam takes its staged word and its accumulator restarts from the word's phase,
-``armed`` and ``staged`` are cleared and the active pointing becomes the armed one. If n differs from S the switch is late and ``late`` is
-set.
+complete, five ``clk`` cycles after ``armed``. The switch happens at the first slot whose count
+n satisfies n - S >= 0, taken as a signed 48-bit difference with S the armed count, while
+``armed`` and ``staged`` are both set. At that slot every beam takes its staged word and its
+accumulator restarts from the word's phase, ``armed`` and ``staged`` are cleared and the active
+pointing becomes the armed one. If n differs from S the switch is late and ``late`` is set.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -511,7 +524,7 @@ set.
    * - AHB write to a word of the pointing being staged
      - cannot happen. The slave passes one transfer at a time, and the access after the arm
        reaches the core only once the arm's acknowledge has crossed to the AHB side and back.
-       That takes more than ten ``clk`` cycles at the nominal clocks, and the load's four reads
+       That takes more than ten ``clk`` cycles in functional mode, and the load's four reads
        take four, so the priority of the row above never acts at the ports. An ``hresetn`` that
        ends the arm's transfer early holds the next access off for longer, by its minimum length.
        The staged words are those written before the arm. Arm again after writing a pointing.

@@ -76,7 +76,7 @@ cycle, each over its own 4 x 4 quadrant, and the core adds the four partial sums
 Pipeline
 --------
 
-Cycle 0 is the ``clk`` edge at which beat 1 of a sample is presented at the pins.
+Edge 1 is the ``clk`` edge that takes beat 1 of a sample at the pins.
 
 .. list-table::
    :header-rows: 1
