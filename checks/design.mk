@@ -44,6 +44,22 @@ check-enables-bad:
 	@grep -q "^Reached maximum number of time steps -> proof failed\|^Induction step failed" $(DESIGN_CHECKS_DIR)/enables_bad/proof.log
 	@echo "check-enables-bad: the wrong held term failed as it should"
 
+# RESET INTO THE WEIGHT SRAMS
+# Every register whose output reaches a weight SRAM pin, none with an asynchronous clear or
+# preset, since the timer follows no path through those arcs.
+.PHONY: check-sram-reset check-sram-reset-bad
+check-sram-reset:
+	@env OUT=$(DESIGN_CHECKS_DIR)/sram_reset PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) bash checks/sram_reset.sh
+
+# A copy whose SRAM enable and write registers take rst_n asynchronously, as release 1.4's did,
+# must fail.
+check-sram-reset-bad:
+	@if env OUT=$(DESIGN_CHECKS_DIR)/sram_reset_bad PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) BAD=1 bash checks/sram_reset.sh; then \
+	  echo "check-sram-reset passed an asynchronously cleared SRAM enable"; exit 1; fi
+	@grep -q "^ASYNC .* u_weight_mem.sram_enable -> 4 pins (A_MEN)" $(DESIGN_CHECKS_DIR)/sram_reset_bad/sram_reset.log
+	@grep -q "^SRAM RESET FAIL: 2 of " $(DESIGN_CHECKS_DIR)/sram_reset_bad/sram_reset.log
+	@echo "check-sram-reset-bad: the asynchronously cleared enable failed as it should"
+
 # TOPMETAL2 SPACING
 # A level without TopMetal2 (the tile) passes only with TM2_ALLOW_EMPTY=1.
 check-tm2:

@@ -198,11 +198,13 @@ Second reading
      - ``rst_n`` falling just before a ``clk`` edge clears the flops that drive a weight SRAM inside
        its setup window, so a stored pointing can be damaged without any flag.
      - serious
-     - The core enters reset on ``clk`` edges, through a synchronizer, so every SRAM input changes
-       only after an edge and is timed. The weight memory keeps its contents across ``rst_n``.
+     - The core enters reset on ``clk`` edges, through a synchronizer, and the weight SRAMs'
+       enable and write registers take that reset synchronously, so every SRAM input changes only
+       after an edge and is timed. The weight memory keeps its contents across ``rst_n``.
      - ``registers``: ``rst_n`` during a pointing load and during AHB weight writes, then every
-       weight read back and a pointing armed and checked. The reset-to-SRAM paths are timed by the
-       sign-off timing checks.
+       weight read back and a pointing armed and checked. The reset-to-SRAM paths are data paths
+       that sign-off's setup and hold checks time, and ``make check-sram-reset`` fails on any
+       register with an asynchronous clear or preset at a weight SRAM pin.
    * - R2-2
      - The beam output budget leaves about 2.3 ns from the clock edge, and a clock trunk from the
        west edge plus the tile insertion delay would use most of it.

@@ -135,11 +135,15 @@ the read data held while the acknowledge is high. The core also sends a core-rea
 a synchronizer, so that the AHB side can answer ERROR while the core is in reset.
 
 The core enters and leaves reset on ``clk`` edges. ``rst_n`` goes through a two-flop synchronizer
-without an asynchronous clear, so every register that drives a weight SRAM pin changes only just
-after a clock edge, and the path is timed. This keeps the stored pointings intact across a core
-reset. The ``hclk`` domain uses an ordinary synchronizer that asserts at once and releases on the
-second edge. In test mode both synchronizers are bypassed, so that shift never resets a flop. The
-tile receives the core's synchronized reset.
+without an asynchronous clear, and the registers that drive the weight SRAMs' enable and write
+pins take the synchronized reset as data (the address and data registers have no reset). Every
+register that drives a weight SRAM pin therefore changes only just after a clock edge, and the
+reset reaches those pins through ordinary paths that sign-off's setup and hold checks time.
+``make check-sram-reset`` lists those registers and fails on any with an asynchronous clear or
+preset, since the timer follows no path through those arcs. This keeps the stored pointings
+intact across a core reset. The ``hclk`` domain uses an ordinary synchronizer that asserts at
+once and releases on the second edge. In test mode both synchronizers are bypassed, so that shift
+never resets a flop. The tile receives the core's synchronized reset.
 
 Clock gates (``gsbf_clock_gate``) load the wide registers that change rarely: the history, the
 staging registers and the active words. Their test enable is ``scan_en``.

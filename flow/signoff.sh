@@ -31,8 +31,8 @@ step tile-signoff signoff run signoff/gsbf_tile.toml -j "$jobs"
 step core-signoff signoff run signoff/gsbf_core.toml -j "$jobs"
 
 # OWN CHECKS
-for target in check-bu3 check-latency check-enables check-xprop check-floorplan check-scan-tile check-scan-core \
-    check-flat-timing check-clocks check-views; do
+for target in check-bu3 check-latency check-enables check-xprop check-sram-reset check-floorplan \
+    check-scan-tile check-scan-core check-flat-timing check-clocks check-views; do
   step "$target" make "$target"
 done
 step check-tm2-core make check-tm2 GDS=build/gsbf_core/6_final.gds TOP=gsbf_core
