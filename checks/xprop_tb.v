@@ -91,13 +91,17 @@ module xprop_tb;
   integer core_edges_in_reset = 0;
   integer clk_cycles = 0;
   reg core_check = 1'b0;
+  reg weight_check = 1'b0;
   reg ahb_check = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0 && core_edges_in_reset < 2) begin
+    if (rst_n === 1'b0 && core_edges_in_reset < 3) begin
       core_edges_in_reset = core_edges_in_reset + 1;
       if (core_edges_in_reset == 2) begin
         core_check = 1'b1;
+      end
+      if (core_edges_in_reset == 3) begin
+        weight_check = 1'b1;
       end
     end
     if (rst_n === 1'b1 && core_check) begin
@@ -198,13 +202,15 @@ module xprop_tb;
     dut.\u_out_buffer.u_sram0_low.u_macro .A_ADDR
   };
 
+  // The weight SRAMs' enable and write registers take the core reset synchronously, so they
+  // are known from the third clk edge after rst_n falls, one edge after the rest.
   integer sram;
 
   always @(negedge clk) begin
     if (core_check) begin
       for (sram = 0; sram < 8; sram = sram + 1) begin
-        if (sram_enable[sram] === 1'bx ||
-            sram_enable[sram] !== 1'b0 && ^{sram_write[sram], sram_read[sram], sram_address[8*sram +: 8]} === 1'bx) begin
+        if ((sram < 4 || weight_check) && (sram_enable[sram] === 1'bx ||
+            sram_enable[sram] !== 1'b0 && ^{sram_write[sram], sram_read[sram], sram_address[8*sram +: 8]} === 1'bx)) begin
           if (x_sram < 5) $display("UNKNOWN SRAM %0d control at %0t ps", sram, $time);
           x_sram = x_sram + 1;
         end

@@ -31,7 +31,8 @@ between AHB transfers while both resets are high.
 ``rst_n`` is sampled by ``clk`` through a two-flop synchronizer, so the core enters and leaves
 reset on ``clk`` edges. The core is in reset from the second ``clk`` edge after ``rst_n`` falls
 until the second ``clk`` edge after it rises. Entering reset this way keeps every weight SRAM input
-clean around its clock edge, so the weight memory contents survive ``rst_n``. Everything else in
+clean around its clock edge, so the weight memory contents survive ``rst_n``. A weight SRAM access
+issued at the edge that enters reset is performed at the next edge, and none follows it. Everything else in
 the ``clk`` domain returns to its reset value: registers, counts, the pointing state, the active
 weights and phase accumulators (all zero), the sample history (all codes 0), and both output banks
 (empty). While the core is in reset:
