@@ -334,6 +334,15 @@ CORE_ECO_HOLD_SETUP_MARGIN := 0.08
 # Tile inputs that get a second antenna diode on the core's side (reason in eco_final.tcl):
 # the strict antenna deck's net above 220 in runs 19 and 21.
 CORE_ECO_DIODE_PINS := u_tile1/bc_data[123]
+# Cells sized after the second ECO's repair, as instance and master pairs. On the
+# extraction of run 26's final database the repair had left the carry chain from an active
+# word into accumulator bits 138 and 139 at -0.054 ns, launched behind the active words' clock
+# gate 0.41 ns after the capture. Timed on that extraction with these masters the two read
+# +0.206 and +0.302 ns. A sg13g2_buf_16 for the first wire buffer after SRAM 1's A_DOUT[43]
+# read +0.007 ns there, but once routed it took a load buffer at the SRAM pin and -0.103 ns.
+CORE_ECO_SIZE_CELLS := rebuffer11656 sg13g2_buf_2 u_pointing.cell_3881 sg13g2_nand2_2 \
+  u_pointing.cell_4647 sg13g2_nand2_2 u_pointing.cell_3860 sg13g2_nand2_2 \
+  u_pointing.cell_3856 sg13g2_nand2_2
 
 extract-eco-core: eco-core
 	$(TILE_VIEWS_CURRENT)
@@ -353,6 +362,7 @@ eco-final-core: extract-eco-core
 	  ECO_HOLD_CELL_SLOW=$(CORE_ECO_HOLD_CELL_SLOW) ECO_HOLD_CELLS_MAX=$(CORE_ECO_HOLD_CELLS_MAX) \
 	  ECO_HOLD_CELL_FAST=$(CORE_ECO_HOLD_CELL_FAST) ECO_HOLD_PIN_MARGIN=$(CORE_ECO_HOLD_PIN_MARGIN) \
 	  ECO_HOLD_SETUP_MARGIN=$(CORE_ECO_HOLD_SETUP_MARGIN) ECO_DIODE_PINS="$(CORE_ECO_DIODE_PINS)" \
+	  ECO_SIZE_CELLS="$(CORE_ECO_SIZE_CELLS)" \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco_final.tcl
 
