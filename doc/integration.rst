@@ -11,8 +11,9 @@ is built on the tall tile. Run 22 is run 19 with its second ECO done again, firs
 1.3's build and then, byte for byte the same, in release 1.4's, one ``make signoff`` from an
 empty folder at 69710b7. It uses the same floorplan settings and tile outline, and its final DEF
 and hand-off LEF carry the same die, macros and pins. The clock, IR, scan and port slack figures
-below are run 22's from the release 1.4 build's sign-off and the project's own checks on it. Open items gives
-the current state.
+below are run 22's from the release 1.4 build's sign-off and the project's own checks on it.
+Main's design is core run 26a, on the RTL with the STATUS and reset repairs, with the same
+floorplan, pins and tile; Open items gives its state.
 
 The hand-off files are written by ``make handoff`` from the final databases:
 
@@ -603,19 +604,19 @@ through the beam stream. Scan does not cover the SRAM arrays.
 Open items
 ----------
 
-The macro is not signed off. Run 22's sign-off in the release 1.4 build ends ``SIGNOFF OPEN`` on
-the die-area goal only, which stands in ``signoff/pending``. Setup and hold are met in every mode
-and corner: setup by 0.034 ns at slow (weight SRAM 1's read data into the staged words) and hold
-by 0.022 ns at fast (``bo_ready`` into output SRAM 1 high's enable).
+The macro is not signed off. Core run 26a's sign-off ends ``SIGNOFF FAIL`` on two items, both in
+``signoff/pending``: setup misses by 0.003 ns at one endpoint (weight SRAM 1's read data into a
+staging register, slow corner), and the recorded figures are release 1.4's. Hold is met by
+0.043 ns at fast. The die-area goal is open as before.
 
 - The die is 6,452,732 um2 against a goal of at most 6,040,000 um2, and the core's utilization is
   38.2% of its free area against 52%. The aspect of 1.65 meets the target.
+- Flat timing across both levels misses setup by 0.101 ns at ``bo_ready`` into the output
+  buffer, since it counts the input budget from the mean clock arrival over the tiles' registers
+  too. Every path through the tile boundary meets.
+- The stricter antenna deck finds two core nets above 220 (261.5 into output SRAM 1 high and
+  234.9 into ``u_tile2``'s ``bc_data[141]``).
 
-Port-register skew (0.346 ns), clock-pin slew (65.4 ps) and the antenna rule pass in run 22. The
-Liberty views match the layout on the port paths within 50 ps with ideal clocks
-(``make check-views``). Flat timing across both levels (``make check-flat-timing`` on run 22's
-sign-off netlists) meets setup (+0.034 ns) and hold (+0.027 ns), every path through the tile
-boundary included.
-
-The project's own checks pass on run 22, the stricter antenna deck on both GDS among them: it
-finds no core net above 220 and five between 200 and 208 (``runs/antenna_strict.rst``).
+Port-register skew (0.384 ns), clock-pin slew (72.0 ps), DRC, LVS, IR (1.29%) and the antenna rule
+pass in run 26a, and the Liberty views match the layout on the port paths within 50 ps
+(``make check-views``). The project's other own checks pass on it (``runs/reset_repair.rst``).

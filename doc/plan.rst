@@ -423,7 +423,11 @@ register's clock gate, now take ``bo_ready`` in their last gate only, and every 
 held in a register loaded with the value that it takes in the next cycle. ``make
 check-enables`` proves by induction that the held registers equal those terms in every cycle
 from reset, so the enables are the same functions as before; the bench, coverage, mutants and
-latency check pass on it (``runs/core_route.rst``, Run 19). The tile signs off as it
+latency check pass on it (``runs/core_route.rst``, Run 19). A fifth change came from a failing
+bench item and from reading the reset's timing: ``staged`` clears at a pointing switch, and the
+weight SRAMs' enable and write registers take the synchronized reset as data, so that the
+reset's entry into those pins is timed. The bench, coverage, mutants, latency, enable, four-state
+and SRAM-reset checks pass on it (``runs/reset_repair.rst``). The tile signs off as it
 is. The core's worst paths after routing are set by its clock tree, not by logic depth: the
 worst setup path of the placed core (sample beat to the phase accumulators) had 0.82 ns of skew
 against it and would have met timing without it, and the routed core's setup, hold and port-skew

@@ -108,9 +108,14 @@ Own checks
        (``checks/latency.sh``)
      - ``check-latency-bad``
    * - ``make check-xprop``
-     - no control output unknown after reset, four-state, on the synthesized netlists
+     - no control output unknown after reset, four-state, on the synthesized netlists, from the
+       second ``clk`` edge after ``rst_n`` falls (the weight SRAMs' controls from the third)
        (``checks/xprop.sh``)
      - ``check-xprop-bad``
+   * - ``make check-sram-reset``
+     - every register whose output reaches a weight SRAM pin, none with an asynchronous clear or
+       preset, on the RTL (``checks/sram_reset.sh``)
+     - ``check-sram-reset-bad``
    * - ``make check-enables``
      - the output buffer's five held enable terms equal the terms that they stand for in every
        cycle from reset, an induction proof with Yosys ``sat -tempinduct`` on the RTL

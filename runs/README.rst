@@ -7,9 +7,9 @@ parasitics are placement estimates. After the clock tree the clocks are propagat
 at the fast corner where it is given. Sign-off figures are from extracted parasitics. The record
 of each run is in the file named in the last column.
 
-``core_final.png`` is drawn by ``flow/core/image.py`` from the release 1.4 build's
-``build/gsbf_core/6_final.def`` (the same file as release 1.3's), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the SRAM's LEF
-and the tile's abstract) set as in the ``image-core`` target.
+``core_final.png`` is drawn by ``flow/core/image.py`` from core run 26a's
+``build/gsbf_core/6_final.def`` (ce690c1), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the
+SRAM's LEF and the tile's abstract) set as in the ``image-core`` target.
 
 .. list-table::
    :header-rows: 1
@@ -603,8 +603,8 @@ and the tile's abstract) set as in the ``image-core`` target.
      - run 25: run 24 with mixed hold cells and the a21o and wire buffer in front of them sized up
      - 471dd45 (trial, reverted in 61549de)
      - routed with hand-off views; flat timing fails (setup -0.028 ns, ``bo_ready`` to SRAM 0
-       low's enable); core sign-off passed every check that had ended (DRC still running);
-       not taken
+       low's enable); core sign-off fails on its record alone (29 pass, die area open); not
+       taken
      - +0.045 (sign-off)
      - 0
      - +0.026 (fast, sign-off)
@@ -612,3 +612,28 @@ and the tile's abstract) set as in the ``image-core`` target.
      - 0
      -
      - ``power.rst``
+   * - core
+     - run 26: ``make signoff`` of the STATUS and reset repairs, clean clone, empty folder
+     - 1c23452
+     - core sign-off fails slack (setup -0.054 ns, accumulator bits 138 and 139) and record;
+       flat timing (-0.101 ns), the strict antenna deck (2 nets) and check-xprop fail
+     - -0.054 (sign-off)
+     - -0.058
+     - +0.044 (fast, sign-off)
+     - 0
+     - 0
+     - 677,169
+     - ``reset_repair.rst``
+   * - core
+     - run 26a: run 26 from the second ECO, with cells sized after its repair
+     - ce690c1
+     - core sign-off fails slack (setup -0.003 ns, SRAM 1 into staged word 363) and record, 28
+       checks pass; flat timing (-0.101 ns) and the strict antenna deck (2 nets) fail; main's
+       design
+     - -0.003 (sign-off)
+     - -0.003
+     - +0.043 (fast, sign-off)
+     - 0
+     - 0
+     - 677,179
+     - ``reset_repair.rst``

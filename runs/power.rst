@@ -536,10 +536,10 @@ Flat timing still failed: setup -0.028 ns at SRAM 0 low's enable, and -0.019 ns 
 ``u_out_buffer.enable_held_low[0]_reg``, another endpoint behind ``bo_ready`` (+0.022 ns in run
 24). The sized drivers came out about 0.05 ns slower than the timer had expected on run 24's
 wires, once they were placed and routed again, and SRAM 0 low's fourth cell cost more setup
-than estimated. Core sign-off of run 25 had passed every check that had ended when this record
-was written, slack among them (setup +0.045 ns, hold +0.026 ns at fast); its DRC check was still
-running. The sum of its instance power list with the tiles' 4 x 42.964 mW is 229.44 mW (the
-check's own figure was not yet written).
+than estimated. Core sign-off of run 25 ended ``SIGNOFF FAIL`` on its record alone (the figures
+differ from release 1.4's, which only a release build rewrites) and open on the die-area goal,
+with 29 checks passing, slack among them (setup +0.045 ns, hold +0.026 ns at fast) and DRC, and
+``power_mw`` 229.44.
 
 Runs 24 and 25 show that the enables' window is narrower than one hold cell once flat timing's
 reference is counted. The window is set by the clock: with run 23's trunk the tiles' registers
@@ -598,9 +598,9 @@ Runs
      - not read
    * - core run 25: sized drivers and mixed hold cells at the enables
      - 471dd45 (trial, reverted in 61549de)
-     - routed; flat timing fails (setup -0.028 ns); core sign-off passed every check that had
-       ended (DRC still running)
-     - core 229.44 (sum of the instance list)
+     - routed; flat timing fails (setup -0.028 ns); core sign-off fails on its record alone,
+       29 checks pass, open on the die-area goal
+     - core 229.44
      - core +0.045 / +0.026 (sign-off)
      - not read
 
