@@ -331,9 +331,13 @@ CORE_ECO_HOLD_CELLS_MAX := 8
 # counts bo_ready from the mean over the tiles' registers too, 0.018 ns later in run 20.
 CORE_ECO_HOLD_PIN_MARGIN := 0.025
 CORE_ECO_HOLD_SETUP_MARGIN := 0.08
-# Tile inputs that get a second antenna diode on the core's side (reason in eco_final.tcl):
-# the strict antenna deck's net above 220 in runs 19 and 21.
-CORE_ECO_DIODE_PINS := u_tile1/bc_data[123]
+# Macro inputs that get an antenna diode beside the pin on the core's side (reason in
+# eco_final.tcl): the strict antenna deck's nets above 1.1 times the limit, u_tile1's
+# bc_data[123] in runs 19 and 21 (256.4), u_tile2's bc_data[141] (234.9, Metal3) and output SRAM
+# 1 high's A_BIST_ADDR[2] (261.5, Metal4) in runs 26 and 26a. The last is a tie net: its tielo
+# stands 340 um from the pin and the net runs round the SRAM's east side.
+CORE_ECO_DIODE_PINS := u_tile1/bc_data[123] u_tile2/bc_data[141] \
+  u_out_buffer.u_sram1_high.u_macro/A_BIST_ADDR[2]
 # Cells sized after the second ECO's repair, as instance and master pairs. On the
 # extraction of run 26's final database the repair had left the carry chain from an active
 # word into accumulator bits 138 and 139 at -0.054 ns, launched behind the active words' clock
@@ -343,6 +347,20 @@ CORE_ECO_DIODE_PINS := u_tile1/bc_data[123]
 CORE_ECO_SIZE_CELLS := rebuffer11656 sg13g2_buf_2 u_pointing.cell_3881 sg13g2_nand2_2 \
   u_pointing.cell_4647 sg13g2_nand2_2 u_pointing.cell_3860 sg13g2_nand2_2 \
   u_pointing.cell_3856 sg13g2_nand2_2
+# Registers that the second ECO clocks one CORE_ECO_LATE_BUFFER later, ahead of its repair
+# (useful skew, as in the first ECO). On the first ECO's extraction of run 27 (the same layout
+# as run 26), timed with a sg13g2_buf_2 in front of each clock pin:
+# - u_weight_mem.staged_words[363] takes SRAM 1's A_DOUT[43] through seven wire buffers at
+#   -0.012 ns; late it read +0.078 ns, with 2.0 ns of hold at D, 0.11 ns at SCD and 5.3 ns of
+#   setup left on the paths that it launches.
+# - bo_ready's registers in the output buffer read +0.021 to +0.125 ns, and flat timing counts
+#   bo_ready from the mean over the tiles' registers too, 0.103 ns later than the core's mean
+#   (run 26a: -0.101 ns at read_at_once[1]). Late they read +0.114 to +0.216 ns, with hold of
+#   0.20 ns or more at D and 0.12 ns or more at SCD, and 4.6 ns or more on the paths that they
+#   launch.
+CORE_ECO_LATE_CELLS := u_weight_mem.staged_words[363]_reg u_out_buffer.read_at_once[1]_reg \
+  u_out_buffer.enable_held_high[0]_reg u_out_buffer.enable_held_high[1]_reg \
+  u_out_buffer.enable_held_low[0]_reg u_out_buffer.enable_held_low[1]_reg
 
 extract-eco-core: eco-core
 	$(TILE_VIEWS_CURRENT)
@@ -362,7 +380,8 @@ eco-final-core: extract-eco-core
 	  ECO_HOLD_CELL_SLOW=$(CORE_ECO_HOLD_CELL_SLOW) ECO_HOLD_CELLS_MAX=$(CORE_ECO_HOLD_CELLS_MAX) \
 	  ECO_HOLD_CELL_FAST=$(CORE_ECO_HOLD_CELL_FAST) ECO_HOLD_PIN_MARGIN=$(CORE_ECO_HOLD_PIN_MARGIN) \
 	  ECO_HOLD_SETUP_MARGIN=$(CORE_ECO_HOLD_SETUP_MARGIN) ECO_DIODE_PINS="$(CORE_ECO_DIODE_PINS)" \
-	  ECO_SIZE_CELLS="$(CORE_ECO_SIZE_CELLS)" \
+	  ECO_SIZE_CELLS="$(CORE_ECO_SIZE_CELLS)" ECO_LATE_CELLS="$(CORE_ECO_LATE_CELLS)" \
+	  ECO_LATE_BUFFER=$(CORE_ECO_LATE_BUFFER) \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco_final.tcl
 
