@@ -361,6 +361,37 @@ CORE_ECO_SIZE_CELLS := rebuffer11656 sg13g2_buf_2 u_pointing.cell_3881 sg13g2_na
 CORE_ECO_LATE_CELLS := u_weight_mem.staged_words[363]_reg u_out_buffer.read_at_once[1]_reg \
   u_out_buffer.enable_held_high[0]_reg u_out_buffer.enable_held_high[1]_reg \
   u_out_buffer.enable_held_low[0]_reg u_out_buffer.enable_held_low[1]_reg
+# Changes that the second ECO makes last, on its own routed result and without repair.
+# - Run 27's sign-off read 65.09 fF on weight SRAM 1's A_DOUT[26] against 64 (the flow's
+#   extraction 0.06 pF before the second ECO and 0.07 after it, on the same wire: its
+#   neighbours changed). Its one load is the wire buffer wire6907, a sg13g2_buf_8 of 8.0 fF
+#   input; a sg13g2_buf_4 has 3.5 fF. Timed on run 27's final extraction, the smaller buffer
+#   took the reads through it into staging words 346, 410, 282 and 474 from +0.030, +0.050,
+#   +0.063 and +0.082 ns to -0.065 to -0.012 ns, and with those four registers clocked one
+#   sg13g2_buf_2 later they read +0.027 ns or more.
+# - Flat timing on run 27 read bo_ready into read_at_once[1] at -0.014 ns and into
+#   read_address_next[6] at -0.005 ns (+0.007 ns at [5]), 0.129 ns below the same paths timed
+#   against the core's own mean (+0.115, +0.124 and +0.136 ns). One more sg13g2_buf_2 in front
+#   of each, behind the one that each has already, read +0.205 to +0.233 ns there, with hold of
+#   0.146 ns or more at D and 0.125 ns or more at SCD and 4.8 ns or more on the paths that they
+#   launch.
+CORE_ECO_LAST_LATE_CELLS := u_weight_mem.staged_words[346]_reg \
+  u_weight_mem.staged_words[410]_reg u_weight_mem.staged_words[282]_reg \
+  u_weight_mem.staged_words[474]_reg u_out_buffer.read_at_once[1]_reg \
+  u_out_buffer.read_address_next[6]_reg u_out_buffer.read_address_next[5]_reg
+CORE_ECO_LAST_SIZE_CELLS := wire6907 sg13g2_buf_4
+# - The strict antenna deck reads 261.5 on Metal4 at a gate of output SRAM 1 high at
+#   (3166.4, 1217.6) um, from run 26 to run 27c. The SRAM's tie cells stand near its lower-left
+#   corner, 330 um and more from their pins, and those nets climb to Metal4 and Metal5. The net
+#   was first taken for A_BIST_ADDR[2]'s: its diode (run 27) and a tie cell of its own beside
+#   the pin (run 27c) left the figure as it was. The gate lies at the height of A_BIST_ADDR[5]'s
+#   pin, and every tie pin of that SRAM between y 1200 and 1235 um whose net carries over 300 um
+#   of Metal4 gets a tie cell of its own beside the pin. The old nets keep their tie cells, with
+#   no gate left on them. A_BIST_ADDR[2]'s diode stays in CORE_ECO_DIODE_PINS so that the
+#   rounds before these changes are run 27's.
+CORE_ECO_TIE_PINS := $(addprefix u_out_buffer.u_sram1_high.u_macro/,A_BIST_ADDR[1] \
+  A_BIST_ADDR[2] A_BIST_ADDR[3] A_BIST_ADDR[5] A_BIST_EN A_BIST_CLK A_BIST_REN A_BIST_WEN \
+  A_BIST_MEN A_DLY)
 
 extract-eco-core: eco-core
 	$(TILE_VIEWS_CURRENT)
@@ -381,7 +412,8 @@ eco-final-core: extract-eco-core
 	  ECO_HOLD_CELL_FAST=$(CORE_ECO_HOLD_CELL_FAST) ECO_HOLD_PIN_MARGIN=$(CORE_ECO_HOLD_PIN_MARGIN) \
 	  ECO_HOLD_SETUP_MARGIN=$(CORE_ECO_HOLD_SETUP_MARGIN) ECO_DIODE_PINS="$(CORE_ECO_DIODE_PINS)" \
 	  ECO_SIZE_CELLS="$(CORE_ECO_SIZE_CELLS)" ECO_LATE_CELLS="$(CORE_ECO_LATE_CELLS)" \
-	  ECO_LATE_BUFFER=$(CORE_ECO_LATE_BUFFER) \
+	  ECO_LATE_BUFFER=$(CORE_ECO_LATE_BUFFER) ECO_LAST_LATE_CELLS="$(CORE_ECO_LAST_LATE_CELLS)" \
+	  ECO_LAST_SIZE_CELLS="$(CORE_ECO_LAST_SIZE_CELLS)" ECO_TIE_PINS="$(CORE_ECO_TIE_PINS)" \
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco_final.tcl
 

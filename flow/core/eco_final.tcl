@@ -28,24 +28,25 @@ start_repair
 # Each register that ECO_LATE_CELLS names leaves its leaf net for a net of its own behind one
 # ECO_LATE_BUFFER beside it, as in the first ECO, so that it captures later by that buffer's
 # delay (reasons in core.mk). It is added ahead of repair, so that hold repair sees it.
-set late_master [[ord::get_db] findMaster $::env(ECO_LATE_BUFFER)]
-set late_lines {}
-foreach inst_name $::env(ECO_LATE_CELLS) {
+proc late_clock {inst_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_LATE_BUFFER)]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $inst_name]]
   }
   if {$inst eq "NULL"} {
-    utl::error FLW 126 "ECO_LATE_CELLS names $inst_name, which is not in the design"
+    utl::error FLW 126 "$prefix names $inst_name, which is not in the design"
   }
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 127 "ECO_LATE_CELLS names $inst_name, which has no connected CLK pin"
+    utl::error FLW 127 "$prefix names $inst_name, which has no connected CLK pin"
   }
   set feed [$iterm getNet]
   set name [string map {. _ / _ [ _ ] _ \\ {}} $inst_name]
-  set buffer [odb::dbInst_create $block $late_master clkbuf_late_final_$name]
-  set net [odb::dbNet_create $block clknet_late_final_$name]
+  set tag [expr {$prefix eq "ECO_LATE_CELLS" ? "late_final" : "late_last"}]
+  set buffer [odb::dbInst_create $block $master clkbuf_${tag}_$name]
+  set net [odb::dbNet_create $block clknet_${tag}_$name]
   $net setSigType CLOCK
   $iterm disconnect
   [$buffer findITerm A] connect $feed
@@ -53,7 +54,11 @@ foreach inst_name $::env(ECO_LATE_CELLS) {
   $iterm connect $net
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
-  lappend late_lines "$inst_name: behind [$late_master getName] on [$feed getName]"
+  return "$inst_name: behind [$master getName] on [$feed getName]"
+}
+set late_lines {}
+foreach inst_name $::env(ECO_LATE_CELLS) {
+  lappend late_lines [late_clock $inst_name ECO_LATE_CELLS]
 }
 puts [join $late_lines \n]
 
@@ -129,18 +134,22 @@ puts [join $hold_lines \n]
 
 # SIZED CELLS
 # Cells that ECO_SIZE_CELLS names take the given master after repair (reasons in core.mk).
-set size_lines {}
-foreach {inst_name master_name} $::env(ECO_SIZE_CELLS) {
-  set inst [$block findInst $inst_name]
+proc size_cell {inst_name master_name prefix} {
+  set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} {
-    utl::error FLW 124 "ECO_SIZE_CELLS names $inst_name, which is not in the design"
+    utl::error FLW 124 "$prefix names $inst_name, which is not in the design"
   }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
-    utl::error FLW 125 "ECO_SIZE_CELLS names $master_name, which is not a cell of the library"
+    utl::error FLW 125 "$prefix names $master_name, which is not a cell of the library"
   }
-  lappend size_lines "$inst_name: [[$inst getMaster] getName] to $master_name"
+  set line "$inst_name: [[$inst getMaster] getName] to $master_name"
   $inst swapMaster $master
+  return $line
+}
+set size_lines {}
+foreach {inst_name master_name} $::env(ECO_SIZE_CELLS) {
+  lappend size_lines [size_cell $inst_name $master_name ECO_SIZE_CELLS]
 }
 puts [join $size_lines \n]
 
@@ -152,36 +161,40 @@ puts [join $size_lines \n]
 # at all. Each pin in ECO_DIODE_PINS, on a tile or an SRAM, gets a diode just outside the
 # macro's edge that holds the pin, at the pin's x on the top or bottom edge and at its y on
 # a side edge, and its net is routed again.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set units [$block getDbUnitsPerMicron]
-set diode_lines {}
-foreach pin_name $::env(ECO_DIODE_PINS) {
-  lassign [split $pin_name /] macro_name port
-  set macro [$block findInst $macro_name]
-  if {$macro eq "NULL" || [set iterm [$macro findITerm $port]] eq "NULL"} {
-    utl::error FLW 122 "ECO_DIODE_PINS names $pin_name, which is not a macro pin"
-  }
+# The place just outside the macro's edge nearest to the pin, for a cell of the given master
+proc beside_pin {macro iterm master} {
   set box [$iterm getBBox]
   set edge [$macro getBBox]
-  set gap [expr {2 * $units}]
+  set gap [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set to_top [expr {[$edge yMax] - [$box yMax]}]
   set to_bottom [expr {[$box yMin] - [$edge yMin]}]
   set to_left [expr {[$box xMin] - [$edge xMin]}]
   set to_right [expr {[$edge xMax] - [$box xMax]}]
   set to_row [expr {min($to_top, $to_bottom)}]
   if {$to_left < $to_row && $to_left <= $to_right} {
-    set x [expr {[$edge xMin] - $gap - [$diode_master getWidth]}]
-    set y [$box yMin]
+    return [list [expr {[$edge xMin] - $gap - [$master getWidth]}] [$box yMin]]
   } elseif {$to_right < $to_row} {
-    set x [expr {[$edge xMax] + $gap}]
-    set y [$box yMin]
+    return [list [expr {[$edge xMax] + $gap}] [$box yMin]]
   } elseif {$to_top <= $to_bottom} {
-    set x [$box xMin]
-    set y [expr {[$edge yMax] + $gap}]
-  } else {
-    set x [$box xMin]
-    set y [expr {[$edge yMin] - $gap - [$diode_master getHeight]}]
+    return [list [$box xMin] [expr {[$edge yMax] + $gap}]]
   }
+  return [list [$box xMin] [expr {[$edge yMin] - $gap - [$master getHeight]}]]
+}
+
+proc macro_pin {pin_name prefix} {
+  lassign [split $pin_name /] macro_name port
+  set macro [[ord::get_db_block] findInst $macro_name]
+  if {$macro eq "NULL" || [set iterm [$macro findITerm $port]] eq "NULL"} {
+    utl::error FLW 122 "$prefix names $pin_name, which is not a macro pin"
+  }
+  return [list $macro $iterm]
+}
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_lines {}
+foreach pin_name $::env(ECO_DIODE_PINS) {
+  lassign [macro_pin $pin_name ECO_DIODE_PINS] macro iterm
+  lassign [beside_pin $macro $iterm $diode_master] x y
   set name [string map {. _ / _ [ _ ] _} $pin_name]
   set prefix [expr {[[$macro getMaster] getName] eq "gsbf_tile" ? "tilediode" : "sramdiode"}]
   set diode [odb::dbInst_create $block $diode_master ${prefix}_$name]
@@ -207,6 +220,65 @@ incr changed $round_changed
 if {$round_violations >= 0} {
   set violations $round_violations
 }
+# LAST CHANGES
+# Changes made on the routed result of the rounds above, without repair, so that only their
+# own nets are routed again (reasons in core.mk): registers clocked one ECO_LATE_BUFFER later
+# (ECO_LAST_LATE_CELLS), cells sized (ECO_LAST_SIZE_CELLS), and macro pins tied by a tie cell
+# of their own beside the pin (ECO_TIE_PINS). A tied pin leaves a net whose tie cell the
+# synthesis placed far from the pin. That net keeps its tie cell and any diode, and no gate:
+# destroying them made the detailed router's pin access crash (signal 11) in run 27b.
+set nets_before [net_states]
+set cells_before [cell_states]
+start_repair
+set last_lines {}
+foreach inst_name $::env(ECO_LAST_LATE_CELLS) {
+  lappend last_lines [late_clock $inst_name ECO_LAST_LATE_CELLS]
+}
+foreach {inst_name master_name} $::env(ECO_LAST_SIZE_CELLS) {
+  lappend last_lines [size_cell $inst_name $master_name ECO_LAST_SIZE_CELLS]
+}
+foreach pin_name $::env(ECO_TIE_PINS) {
+  lassign [macro_pin $pin_name ECO_TIE_PINS] macro iterm
+  set old_net [$iterm getNet]
+  set tie_term NULL
+  set others {}
+  foreach other [$old_net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    if {[[[$other getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+      set tie_term $other
+    } elseif {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend others [$other getInst]
+    } else {
+      utl::error FLW 128 "ECO_TIE_PINS names $pin_name, whose net also reaches\
+        [[$other getInst] getName]"
+    }
+  }
+  if {$tie_term eq "NULL"} {
+    utl::error FLW 129 "ECO_TIE_PINS names $pin_name, whose net has no tie cell"
+  }
+  set old_tie [$tie_term getInst]
+  set tie_master [$old_tie getMaster]
+  set name [string map {. _ / _ [ _ ] _} $pin_name]
+  set tie [odb::dbInst_create $block $tie_master tie_$name]
+  set net [odb::dbNet_create $block tienet_$name]
+  $iterm disconnect
+  $iterm connect $net
+  [$tie findITerm [[$tie_term getMTerm] getName]] connect $net
+  $tie setLocation {*}[beside_pin $macro $iterm $tie_master]
+  $tie setPlacementStatus PLACED
+  lappend last_lines "$pin_name: [$tie_master getName] beside the pin, in place of\
+    [$old_tie getName] on [$old_net getName]"
+}
+puts [join $last_lines \n]
+lassign [route_changes $cells_before $nets_before] last_added last_changed last_nets
+incr added $last_added
+incr changed $last_changed
+if {$last_nets} {
+  set violations [detailed_route_num_drvs]
+}
+
 set antenna_nets [check_antennas -report_file $reports/eco_final_antenna.txt]
 fill_and_check
 
@@ -216,6 +288,7 @@ set lines [list "# Generated by flow/core/eco_final.tcl" \
   "hold cells at macro pins: $hold_cells" {*}$hold_lines \
   "cells sized: [llength $size_lines]" {*}$size_lines \
   "diodes at macro inputs: [llength $diode_lines]" {*}$diode_lines \
+  "last changes: [llength $last_lines], $last_nets nets routed again" {*}$last_lines \
   "second ECO: $added cells added, $changed changed, $eco_nets nets routed again" \
   "repair after antenna rounds: $repaired_nets nets routed again" \
   "routing violations: $violations" "antenna violations: $antenna_nets" \
