@@ -12,7 +12,7 @@ is built on the tall tile. Run 22 is run 19 with its second ECO done again, firs
 empty folder at 69710b7. It uses the same floorplan settings and tile outline, and its final DEF
 and hand-off LEF carry the same die, macros and pins. The clock, IR, scan and port slack figures
 below are run 22's from the release 1.4 build's sign-off and the project's own checks on it.
-Main's design is core run 26a, on the RTL with the STATUS and reset repairs, with the same
+Main's design is core run 27d, on the RTL with the STATUS and reset repairs, with the same
 floorplan, pins and tile; Open items gives its state.
 
 The hand-off files are written by ``make handoff`` from the final databases:
@@ -604,19 +604,15 @@ through the beam stream. Scan does not cover the SRAM arrays.
 Open items
 ----------
 
-The macro is not signed off. Core run 26a's sign-off ends ``SIGNOFF FAIL`` on two items, both in
-``signoff/pending``: setup misses by 0.003 ns at one endpoint (weight SRAM 1's read data into a
-staging register, slow corner), and the recorded figures are release 1.4's. Hold is met by
-0.043 ns at fast. The die-area goal is open as before.
+The macro is not signed off. Core run 27d's sign-off ends ``SIGNOFF OPEN`` on the die-area goal
+alone, with setup met by 0.005 ns (slow) and hold by 0.046 ns (fast), and flat timing across both
+levels passes with the same figures.
 
 - The die is 6,452,732 um2 against a goal of at most 6,040,000 um2, and the core's utilization is
-  38.2% of its free area against 52%. The aspect of 1.65 meets the target.
-- Flat timing across both levels misses setup by 0.101 ns at ``bo_ready`` into the output
-  buffer, since it counts the input budget from the mean clock arrival over the tiles' registers
-  too. Every path through the tile boundary meets.
-- The stricter antenna deck finds two core nets above 220 (261.5 into output SRAM 1 high and
-  234.9 into ``u_tile2``'s ``bc_data[141]``).
+  38.1% of its free area against 52%. The aspect of 1.65 meets the target.
+- The stricter antenna deck finds two core nets above 220: 261.5 at a gate of output SRAM 1 high
+  whose net is not identified, and 234.9 into ``u_tile2``'s ``bc_data[141]``.
 
-Port-register skew (0.384 ns), clock-pin slew (72.0 ps), DRC, LVS, IR (1.29%) and the antenna rule
-pass in run 26a, and the Liberty views match the layout on the port paths within 50 ps
+Port-register skew (0.378 ns), clock-pin slew (72.0 ps), DRC, LVS, IR (1.29%) and the antenna rule
+pass in run 27d, and the Liberty views match the layout on the port paths within 50 ps
 (``make check-views``). The project's other own checks pass on it (``runs/reset_repair.rst``).

@@ -7,8 +7,8 @@ parasitics are placement estimates. After the clock tree the clocks are propagat
 at the fast corner where it is given. Sign-off figures are from extracted parasitics. The record
 of each run is in the file named in the last column.
 
-``core_final.png`` is drawn by ``flow/core/image.py`` from core run 26a's
-``build/gsbf_core/6_final.def`` (ce690c1), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the
+``core_final.png`` is drawn by ``flow/core/image.py`` from core run 27d's
+``build/gsbf_core/6_final.def`` (e35c5a8), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the
 SRAM's LEF and the tile's abstract) set as in the ``image-core`` target.
 
 .. list-table::
@@ -636,4 +636,53 @@ SRAM's LEF and the tile's abstract) set as in the ``image-core`` target.
      - 0
      - 0
      - 677,179
+     - ``reset_repair.rst``
+   * - core
+     - run 27: ``make tile`` and ``make core`` from an empty folder, second ECO with late
+       registers and diodes at macro pins
+     - 32891a2
+     - core sign-off fails electrical (weight SRAM 1 ``A_DOUT[26]`` 65.09 fF against 64), 27
+       checks pass; flat timing (-0.014 ns) and the strict antenna deck (2 nets) fail
+     - +0.005 (sign-off)
+     - 0
+     - +0.046 (fast, sign-off)
+     - 0
+     - 0
+     - 677,241
+     - ``reset_repair.rst``
+   * - core
+     - run 27b: run 27's second ECO with a last round that destroyed the old tie net
+     - working tree
+     - second ECO stopped: detailed router, signal 11 in pin access
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_repair.rst``
+   * - core
+     - run 27c: run 27's second ECO with the last round (late registers, ``wire6907`` sized, a tie
+       cell beside one SRAM pin)
+     - working tree, the flow of the next row but for ``CORE_ECO_TIE_PINS``
+     - core sign-off passes every check but the die-area goal and the two pending rows that
+       nothing failed under; flat timing passes; the strict antenna deck (2 nets) fails
+     - +0.005 (sign-off)
+     - 0
+     - +0.046 (fast, sign-off)
+     - 0
+     - 0
+     - 677,303
+     - ``reset_repair.rst``
+   * - core
+     - run 27d: run 27c with tie cells beside ten tie pins of output SRAM 1 high
+     - e35c5a8
+     - core sign-off ``SIGNOFF OPEN`` on the die-area goal alone, 29 checks pass, record written;
+       flat timing passes; the strict antenna deck (2 nets) fails; main's design
+     - +0.005 (sign-off)
+     - 0
+     - +0.046 (fast, sign-off)
+     - 0
+     - 0
+     - 677,368
      - ``reset_repair.rst``

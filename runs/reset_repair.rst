@@ -1,5 +1,5 @@
-Core runs 26 and 26a: the STATUS and reset repairs
-===================================================
+Core runs 26 to 27d: the STATUS and reset repairs
+=================================================
 
 Two repairs changed the core's RTL at 1c23452. ``staged`` now clears at a pointing switch, as the
 interface note's Pointings section gives. With the locked bench, release 1.4's RTL failed 7 of
@@ -125,3 +125,170 @@ Not tried: a diode at ``u_tile2``'s ``bc_data[141]`` through ``CORE_ECO_DIODE_PI
 the output SRAM input that the deck finds (the net was not identified, and the second ECO places
 diodes at tile pins only). The second diode at ``u_tile1``'s ``bc_data[123]``, which runs 19 and
 21 needed, is still placed; whether this layout needs it was not checked.
+
+Run 27: the second ECO's late registers and macro diodes
+--------------------------------------------------------
+
+Run 27 is ``make tile`` and ``make core`` of 32891a2 from an empty build folder on a new machine,
+at the flow's pinned thread counts. The tile came out as in runs 26 and 26a (``SIGNOFF PASS``, 29
+checks, setup +0.071 ns, hold +0.044 ns, 42.964 mW), and check-scan-tile and the tile's strict
+antenna deck passed. The routed core read the same slow setup before its first ECO as run 26
+(-0.922 ns, TNS -11.289 ns), so the layout up to the second ECO is run 26's.
+
+The second ECO clocked six registers one ``sg13g2_buf_2`` later ahead of its repair
+(``CORE_ECO_LATE_CELLS``): ``staged_words[363]``, which SRAM 1's ``A_DOUT[43]`` reaches through
+seven wire buffers, and the five registers behind ``bo_ready``. It put diodes at ``u_tile1``'s
+``bc_data[123]``, ``u_tile2``'s ``bc_data[141]`` and output SRAM 1 high's ``A_BIST_ADDR[2]``
+(a tie net whose ``sg13g2_tielo`` stands 340 um from the pin). It added 43 cells, changed 96 and
+routed 253 nets again, with no routing or antenna violation, and the flow's extraction of the
+final database read setup +0.005 ns and hold +0.048 ns.
+
+.. list-table:: Run 27, core
+   :header-rows: 1
+
+   * - check
+     - result
+   * - core sign-off (``--record``)
+     - ``SIGNOFF FAIL``, 27 checks pass: setup +0.0048 ns and hold +0.0458 ns, so nothing
+       failed under the pending rows for setup and the record (the record was written); the
+       electrical check failed on weight SRAM 1's ``A_DOUT[26]`` at 65.09 fF against 64, in
+       both modes; the die-area goal open; power 241.90 mW
+   * - check-flat-timing
+     - failed: func, slow setup -0.014 ns (TNS -0.020 ns), ``bo_ready`` into
+       ``u_out_buffer.read_at_once[1]`` and ``read_address_next[6]`` (-0.005 ns); hold +0.046 ns;
+       every path through the tile boundary meets
+   * - strict antenna deck, core
+     - failed: the same two nets as in run 26 (261.5 and 234.9), one more at 200.1
+   * - check-bu3, check-latency, check-enables, check-sram-reset, check-floorplan,
+       check-scan-core, check-tm2, check-xprop
+     - passed (worst A_DOUT at global route 48.6 fF; 12 cycles; 5 held terms; 5 registers;
+       38.1% placed; 6 chains)
+
+The late registers did what the estimates on the first ECO's extraction gave: the staging
+register met, and flat timing came from -0.101 to -0.014 ns. Flat timing now counts ``bo_ready``
+0.129 ns after the core's own mean. ``A_DOUT[26]`` has one load, the wire buffer ``wire6907``
+(``sg13g2_buf_8``) 180 um away on the same wire as before the second ECO. The flow's extraction
+read it at 0.06 pF before the second ECO and 0.07 pF after it, so the growth is coupling to
+neighbours that the second ECO routed again. The strict deck read the SRAM net with no diode on
+it (``has_diode`` 0), though the new diode joins the pin's wire on Metal2, 21 um from the pin;
+the tile net's figure did not move either.
+
+Run 27b: last changes, stopped by the router
+--------------------------------------------
+
+The second ECO gained a last round, after its antenna rounds and without repair: four staging
+registers clocked later, ``wire6907`` sized to ``sg13g2_buf_4`` (3.5 fF of input against 8.0 fF),
+and a tie cell of its own beside output SRAM 1 high's ``A_BIST_ADDR[2]``. The old tie cell, its
+net and the diode were destroyed. The detailed router then stopped with signal 11 in pin access
+(``FlexPA::genPatternsGC``), and the stage failed after 532 s. The round no longer destroys
+anything: the old net keeps its tie cell and diode, with no gate on it.
+
+Run 27c: last changes
+---------------------
+
+Run 27c is run 27b's round without the destruction, and with ``read_at_once[1]``,
+``read_address_next[6]`` and ``read_address_next[5]`` clocked one more ``sg13g2_buf_2`` later for
+flat timing. Each change was timed first on run 27's final extraction, in the core's view:
+
+.. list-table:: Run 27's final extraction, slow setup (ns)
+   :header-rows: 1
+
+   * - endpoint
+     - run 27
+     - ``wire6907`` as ``sg13g2_buf_4``
+     - and the round's late clocks
+   * - ``staged_words[346]``
+     - +0.030
+     - -0.065
+     - +0.027
+   * - ``staged_words[410]``
+     - +0.050
+     - -0.044
+     - +0.047
+   * - ``staged_words[282]``
+     - +0.063
+     - -0.031
+     - +0.059
+   * - ``staged_words[474]``
+     - +0.082
+     - -0.012
+     - +0.079
+   * - ``read_at_once[1]``
+     - +0.115
+     -
+     - +0.205
+   * - ``read_address_next[6]``
+     - +0.124
+     -
+     - +0.222
+   * - ``read_address_next[5]``
+     - +0.136
+     -
+     - +0.233
+
+Hold at those registers stayed at 0.146 ns or more at D and 0.052 ns or more at the scan input
+(fast corner), and the paths that they launch kept 4.8 ns or more. The round routed 18 nets again
+with no routing or antenna violation, and the flow's extraction read setup +0.005 ns and hold
++0.047 ns.
+
+.. list-table:: Run 27c, core
+   :header-rows: 1
+
+   * - check
+     - result
+   * - core sign-off (``--record``)
+     - 28 checks pass, the electrical check among them; setup +0.0048 ns (slow, at
+       ``staged_words[332]``, which SRAM 1 reads), hold +0.0458 ns (fast); power 241.92 mW, own
+       cell area 677,303 um2; it failed only on the pending rows for setup and the record, under
+       which nothing failed, and those rows were then removed; the die-area goal open
+   * - check-flat-timing
+     - passed: func, slow setup +0.005 ns (the same staging register), hold +0.046 ns
+   * - check-clocks, check-views
+     - passed
+   * - strict antenna deck, core
+     - failed: 261.5 at output SRAM 1 high and 234.9 at ``u_tile2``'s ``bc_data[141]``, as
+       before; one more at 200.1
+   * - check-bu3, check-latency, check-enables, check-sram-reset, check-floorplan,
+       check-scan-core, check-tm2, check-xprop
+     - passed
+
+The tie cell beside ``A_BIST_ADDR[2]`` took that net from 338 um of Metal4 to 2.2 um of Metal2
+and 20.6 um of Metal3, and the deck's figure stayed at 261.5, so the net at the gate it names,
+(3166.4, 1217.6) um inside the SRAM, is another. That SRAM's tie pins between y 1200 and 1235 um
+carry 316 to 419 um of Metal4 each (``A_BIST_ADDR[1]``, ``[3]``, ``[5]``, ``A_BIST_EN``,
+``A_BIST_CLK``, ``A_BIST_REN``, ``A_BIST_WEN``, ``A_BIST_MEN``, ``A_DLY``), and the gate lies at
+the height of ``A_BIST_ADDR[5]``'s pin (1217.37 to 1217.63 um).
+
+Run 27d: tie cells beside ten SRAM pins
+---------------------------------------
+
+Run 27d is run 27c with ``CORE_ECO_TIE_PINS`` naming those nine pins and ``A_BIST_ADDR[2]``
+(e35c5a8). The round placed nine ``sg13g2_tielo`` and one ``sg13g2_tiehi`` beside the pins and
+routed 36 nets again, with no routing or antenna violation. The flow's extraction read setup
++0.005 ns and hold +0.047 ns. The old tie nets keep their tie cells with no gate on them.
+
+.. list-table:: Run 27d, core
+   :header-rows: 1
+
+   * - check
+     - result
+   * - core sign-off (``--record``)
+     - ``SIGNOFF OPEN`` on the die-area goal alone, 29 checks pass; setup +0.004793 ns (slow,
+       weight SRAM 1's ``A_DOUT[12]`` into ``staged_words[332]``), hold +0.045791 ns (fast);
+       power 241.91 mW; own cell area 677,368 um2; port skew 0.378 ns; clock-pin slew 72.0 ps;
+       IR 1.29%; the record was written by this run and so not compared
+   * - check-flat-timing, check-clocks, check-views
+     - passed: func, slow setup +0.005 ns (the same path), hold +0.046 ns
+   * - strict antenna deck, core
+     - failed: 261.5 at the same SRAM gate and 234.9 at ``u_tile2``'s ``bc_data[141]``, one more
+       at 200.1
+   * - check-bu3, check-latency, check-enables, check-sram-reset, check-floorplan,
+       check-scan-core, check-tm2, check-xprop
+     - passed (worst A_DOUT at global route 48.6 fF; 12 cycles; 5 held terms; 5 registers; 38.1%
+       placed; 6 chains)
+
+The deck's 261.5 did not move, so the net at that gate is none of the ten, and it is not
+identified. Other nets at that SRAM's pins near the same height carry 200 to 270 um of Metal4
+behind wire buffers (``A_ADDR[0]``, ``[2]``, ``[4]`` and ``A_WEN``); they were not changed. The
+tile net ``bc_data[141]`` kept 234.9 with its second diode. Both stay in ``signoff/pending``.
+The tile was not built again after run 27; its sign-off and own checks above are run 27's.

@@ -388,7 +388,8 @@ CORE_ECO_LAST_SIZE_CELLS := wire6907 sg13g2_buf_4
 #   pin, and every tie pin of that SRAM between y 1200 and 1235 um whose net carries over 300 um
 #   of Metal4 gets a tie cell of its own beside the pin. The old nets keep their tie cells, with
 #   no gate left on them. A_BIST_ADDR[2]'s diode stays in CORE_ECO_DIODE_PINS so that the
-#   rounds before these changes are run 27's.
+#   rounds before these changes are run 27's. Run 27d's deck still read 261.5 at that gate, so
+#   its net is none of these ten, and it stays open (signoff/pending).
 CORE_ECO_TIE_PINS := $(addprefix u_out_buffer.u_sram1_high.u_macro/,A_BIST_ADDR[1] \
   A_BIST_ADDR[2] A_BIST_ADDR[3] A_BIST_ADDR[5] A_BIST_EN A_BIST_CLK A_BIST_REN A_BIST_WEN \
   A_BIST_MEN A_DLY)
