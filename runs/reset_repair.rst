@@ -288,7 +288,10 @@ routed 36 nets again, with no routing or antenna violation. The flow's extractio
        placed; 6 chains)
 
 The deck's 261.5 did not move, so the net at that gate is none of the ten, and it is not
-identified. Other nets at that SRAM's pins near the same height carry 200 to 270 um of Metal4
-behind wire buffers (``A_ADDR[0]``, ``[2]``, ``[4]`` and ``A_WEN``); they were not changed. The
+identified. The deck counted no Metal5 on it (``m5_ratio`` 0) and no diode, which fits a net
+whose driver is joined to the gate only through Metal5. Of the other nets at that SRAM's pins
+between y 1200 and 1235 um, two have a Metal5 hop: ``A_ADDR[4]`` (246.6 um of Metal4, 5.8 um of
+Metal5, pin at y 1218.9 um) and ``A_WEN`` (268.4 and 47.0 um), both behind wire buffers. This is
+reasoning from the route lengths, not a trace of the GDS, and neither net was changed. The
 tile net ``bc_data[141]`` kept 234.9 with its second diode. Both stay in ``signoff/pending``.
 The tile was not built again after run 27; its sign-off and own checks above are run 27's.
