@@ -1,3 +1,7 @@
+if {![file exists $::env(DATABASE)]} {
+  puts stderr "NETLIST FAIL: no database at $::env(DATABASE)"
+  exit 1
+}
 read_db $::env(DATABASE)
 
 proc write_with_header {file command} {

@@ -215,7 +215,7 @@ proc anchors::channel_repeaters {block tiles master_name} {
       foreach x [lrange $channels $index end] {
         set x [expr {[$core xMin] + $site * round(double($x - [$core xMin]) / $site - 3)}]
         set buffer [odb::dbInst_create $block $master psrep_${name}_$x]
-        set out [odb::dbNet_create $block psrep_${name}_$x]
+        set out [odb::dbNet_create $block psnet_${name}_$x]
         [$buffer findITerm A] connect $feed
         [$buffer findITerm X] connect $out
         $buffer setLocation $x $y

@@ -338,15 +338,10 @@ CORE_ECO_HOLD_SETUP_MARGIN := 0.08
 # stands 340 um from the pin and the net runs round the SRAM's east side.
 CORE_ECO_DIODE_PINS := u_tile1/bc_data[123] u_tile2/bc_data[141] \
   u_out_buffer.u_sram1_high.u_macro/A_BIST_ADDR[2]
-# Cells sized after the second ECO's repair, as instance and master pairs. On the
-# extraction of run 26's final database the repair had left the carry chain from an active
-# word into accumulator bits 138 and 139 at -0.054 ns, launched behind the active words' clock
-# gate 0.41 ns after the capture. Timed on that extraction with these masters the two read
-# +0.206 and +0.302 ns. A sg13g2_buf_16 for the first wire buffer after SRAM 1's A_DOUT[43]
-# read +0.007 ns there, but once routed it took a load buffer at the SRAM pin and -0.103 ns.
-CORE_ECO_SIZE_CELLS := rebuffer11656 sg13g2_buf_2 u_pointing.cell_3881 sg13g2_nand2_2 \
-  u_pointing.cell_4647 sg13g2_nand2_2 u_pointing.cell_3860 sg13g2_nand2_2 \
-  u_pointing.cell_3856 sg13g2_nand2_2
+# Cells sized after the second ECO's repair, as instance and master pairs, each a register of
+# the RTL or load:MACRO/PIN (eco_final.tcl). None at present: the pointing unit's accumulator
+# carry chain is left to the second ECO's repair.
+CORE_ECO_SIZE_CELLS :=
 # Registers that the second ECO clocks one CORE_ECO_LATE_BUFFER later, ahead of its repair
 # (useful skew, as in the first ECO). On the first ECO's extraction of run 27 (the same layout
 # as run 26), timed with a sg13g2_buf_2 in front of each clock pin:
@@ -364,8 +359,8 @@ CORE_ECO_LATE_CELLS := u_weight_mem.staged_words[363]_reg u_out_buffer.read_at_o
 # Changes that the second ECO makes last, on its own routed result and without repair.
 # - Run 27's sign-off read 65.09 fF on weight SRAM 1's A_DOUT[26] against 64 (the flow's
 #   extraction 0.06 pF before the second ECO and 0.07 after it, on the same wire: its
-#   neighbours changed). Its one load is the wire buffer wire6907, a sg13g2_buf_8 of 8.0 fF
-#   input; a sg13g2_buf_4 has 3.5 fF. Timed on run 27's final extraction, the smaller buffer
+#   neighbours changed). Its one load was a wire buffer, a sg13g2_buf_8 of 8.0 fF input; a
+#   sg13g2_buf_4 has 3.5 fF. Timed on run 27's final extraction, the smaller buffer
 #   took the reads through it into staging words 346, 410, 282 and 474 from +0.030, +0.050,
 #   +0.063 and +0.082 ns to -0.065 to -0.012 ns, and with those four registers clocked one
 #   sg13g2_buf_2 later they read +0.027 ns or more.
@@ -379,7 +374,7 @@ CORE_ECO_LAST_LATE_CELLS := u_weight_mem.staged_words[346]_reg \
   u_weight_mem.staged_words[410]_reg u_weight_mem.staged_words[282]_reg \
   u_weight_mem.staged_words[474]_reg u_out_buffer.read_at_once[1]_reg \
   u_out_buffer.read_address_next[6]_reg u_out_buffer.read_address_next[5]_reg
-CORE_ECO_LAST_SIZE_CELLS := wire6907 sg13g2_buf_4
+CORE_ECO_LAST_SIZE_CELLS := load:u_weight_mem.g_sram[1].u_sram.u_macro/A_DOUT[26] sg13g2_buf_4
 # - The strict antenna deck reads 261.5 on Metal4 at a gate of output SRAM 1 high at
 #   (3166.4, 1217.6) um, from run 26 to run 27c. The SRAM's tie cells stand near its lower-left
 #   corner, 330 um and more from their pins, and those nets climb to Metal4 and Metal5. The net

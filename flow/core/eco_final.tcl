@@ -133,9 +133,50 @@ set_case_analysis 0 [get_ports scan_en]
 puts [join $hold_lines \n]
 
 # SIZED CELLS
-# Cells that ECO_SIZE_CELLS names take the given master after repair (reasons in core.mk).
+# Cells that ECO_SIZE_CELLS names take the given master after repair (reasons in core.mk). A
+# cell is named as a register of the RTL (its name ends in _reg), or as load:MACRO/PIN, the one
+# buffer that the net at that macro output drives. Names that synthesis or repair number are
+# refused, since another layout numbers its cells otherwise.
+proc macro_pin {pin_name prefix} {
+  lassign [split $pin_name /] macro_name port
+  set macro [[ord::get_db_block] findInst $macro_name]
+  if {$macro eq "NULL"} {
+    set macro [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $macro_name]]
+  }
+  if {$macro eq "NULL" || [set iterm [$macro findITerm $port]] eq "NULL"} {
+    utl::error FLW 122 "$prefix names $pin_name, which is not a macro pin"
+  }
+  return [list $macro $iterm]
+}
+
+proc pin_load {pin_name prefix} {
+  lassign [macro_pin $pin_name $prefix] macro iterm
+  set net [$iterm getNet]
+  set loads {}
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [$other isInputSignal]} {
+        lappend loads [$other getInst]
+      }
+    }
+  }
+  if {[llength $loads] != 1} {
+    utl::error FLW 130 "$prefix names the load of $pin_name, whose net has [llength $loads] loads"
+  }
+  return [lindex $loads 0]
+}
 proc size_cell {inst_name master_name prefix} {
-  set inst [[ord::get_db_block] findInst $inst_name]
+  if {[string match load:* $inst_name]} {
+    set inst [pin_load [string range $inst_name 5 end] $prefix]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      utl::error FLW 131 "$prefix names $inst_name, whose load [$inst getName] is no buffer"
+    }
+    set inst_name "$inst_name ([$inst getName])"
+  } elseif {[string match *_reg $inst_name]} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+  } else {
+    utl::error FLW 132 "$prefix names $inst_name, which is neither a register nor load:MACRO/PIN"
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 124 "$prefix names $inst_name, which is not in the design"
   }
@@ -181,14 +222,6 @@ proc beside_pin {macro iterm master} {
   return [list [$box xMin] [expr {[$edge yMin] - $gap - [$master getHeight]}]]
 }
 
-proc macro_pin {pin_name prefix} {
-  lassign [split $pin_name /] macro_name port
-  set macro [[ord::get_db_block] findInst $macro_name]
-  if {$macro eq "NULL" || [set iterm [$macro findITerm $port]] eq "NULL"} {
-    utl::error FLW 122 "$prefix names $pin_name, which is not a macro pin"
-  }
-  return [list $macro $iterm]
-}
 
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_lines {}

@@ -19,22 +19,6 @@ foreach object [concat [$block getNets] [$block getInsts]] {
 }
 puts "names escaped again: $escaped"
 
-# A Verilog module holds instances and nets in one name space, and the partial-sum repeaters and
-# the reset tree named each buffer's output net after the buffer, which Verilator refuses. Such
-# a net takes a suffix.
-set instance_names [dict create]
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $instance_names [$net getName]]} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
-
 # HAND-OFF
 global_connect
 check_supplies

@@ -57,7 +57,7 @@ proc reset_tree::build {net masters limit} {
       }]] 0]
       lassign $nearest -> x y
       set inst [odb::dbInst_create $block $master rsttree_${name}_${level}_$index]
-      set group_net [odb::dbNet_create $block rsttree_${name}_${level}_$index]
+      set group_net [odb::dbNet_create $block rstnet_${name}_${level}_$index]
       foreach point $group {
         set iterm [lindex $point 0]
         $iterm disconnect
