@@ -94,3 +94,24 @@ check-random-starts-bad:
 	@if bash checks/random_starts.sh build/no_such_bench 4 >/dev/null; then \
 	  echo "check-random-starts passed without a bench"; exit 1; fi
 	@echo "check-random-starts-bad: both bad inputs failed as they should"
+
+# ECO NAME LISTS
+# Every name in the core's ECO lists a register or macro of the RTL, found in the synthesized
+# netlist, and none a cell that synthesis or repair numbered.
+.PHONY: check-eco-names check-eco-names-bad
+check-eco-names: synth-core
+	@mkdir -p $(DESIGN_CHECKS_DIR)/eco_names
+	@status=0; $(PYTHON) checks/eco_names.py --makefile flow/core/core.mk --prefix CORE_ \
+	  --netlist $(CORE_DIR)/1_synth.v > $(DESIGN_CHECKS_DIR)/eco_names/eco_names.log || status=$$?; \
+	  cat $(DESIGN_CHECKS_DIR)/eco_names/eco_names.log; exit $$status
+
+# Six of the eight names in the bad lists must be refused.
+check-eco-names-bad: synth-core
+	@mkdir -p $(DESIGN_CHECKS_DIR)/eco_names
+	@if $(PYTHON) checks/eco_names.py --makefile tests/cases/eco_names/bad.mk --prefix CORE_ \
+	  --netlist $(CORE_DIR)/1_synth.v > $(DESIGN_CHECKS_DIR)/eco_names/bad.log; then \
+	  echo "check-eco-names passed the bad lists"; exit 1; fi
+	@cat $(DESIGN_CHECKS_DIR)/eco_names/bad.log
+	@test $$(grep -c '^BAD ' $(DESIGN_CHECKS_DIR)/eco_names/bad.log) = 6
+	@grep -q '^ECO NAMES FAIL: 6 of 8 names in 4 lists' $(DESIGN_CHECKS_DIR)/eco_names/bad.log
+	@echo "check-eco-names-bad: the six bad names failed as they should"

@@ -34,8 +34,8 @@ step core-signoff signoff run signoff/gsbf_core.toml -j "$jobs"
 # The scan checks read the final databases here, so that a level whose layout failed fails them
 # too, where they would otherwise read its placement.
 export SCAN_TILE_DB=build/gsbf_tile/6_final.odb SCAN_CORE_DB=build/gsbf_core/6_final.odb
-for target in check-bu3 check-latency check-enables check-xprop check-sram-reset check-floorplan \
-    check-scan-tile check-scan-core check-flat-timing check-clocks check-views; do
+for target in check-eco-names check-bu3 check-latency check-enables check-xprop check-sram-reset \
+    check-floorplan check-scan-tile check-scan-core check-flat-timing check-clocks check-views; do
   step "$target" make "$target"
 done
 step check-tm2-core make check-tm2 GDS=build/gsbf_core/6_final.gds TOP=gsbf_core

@@ -111,8 +111,8 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench` on both levels, the unit bench of the sample
 count across its carries (`tb/gsbf_count_tb.sv`), the mutant and coverage checks,
 the tile flow through global placement (`make ci-flow`), `signoff run --early` on the placed tile
-and on the synthesized core, the floorplan check (`make check-floorplan`), and the latency,
-four-state, enable-proof and SRAM-reset (each with its bad input) and TopMetal2 checks.
+and on the synthesized core, the floorplan check (`make check-floorplan`), and the ECO-name,
+latency, four-state, enable-proof and SRAM-reset (each with its bad input) and TopMetal2 checks.
 
 `make signoff` rebuilds both levels from the committed files to GDS, writes the hand-off views,
 runs `signoff run` on the tile and then on the core, and then every own check below, the view
@@ -129,6 +129,7 @@ Other targets:
 | `make route-core`, `make eco-core`, `make eco-final-core`, `make core` | core detailed route, first and second ECO on extracted parasitics, GDS, report and hand-off views |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 | `make check-bu3` | BU-3 on the core's global route |
+| `make check-eco-names` | every name in the core's ECO lists a register or macro of the RTL in the synthesized netlist, none a cell that synthesis or repair numbered (with a `-bad` target) |
 | `make check-latency`, `check-xprop`, `check-tm2` | latency, four-state reset, TopMetal2 spacing (each with a `-bad` target) |
 | `make check-sram-reset` | every register whose output reaches a weight SRAM pin, none with an asynchronous clear or preset (with a `-bad` target) |
 | `make check-enables` | induction proof that the output buffer's held enable terms equal the terms they stand for (with a `-bad` target) |
