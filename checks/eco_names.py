@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Names in the flow's ECO lists against the synthesized netlist.
-
-Each list of a makefile whose variable is <PREFIX>ECO_*CELLS, *PINS or *REGISTERS names cells
-that an ECO stage changes. Every such name must be a register of the RTL (an instance of a
-flip-flop or latch whose name ends in _reg) or a macro of the RTL (an instance of a master that
-is no standard cell, such as an SRAM or a tile), found in the synthesized netlist. A name that
-synthesis or repair numbered (cell_3881, rebuffer11656, wire6907) is neither, since another
-layout numbers its cells otherwise. Lists of sizes (*SIZE_CELLS) hold instance and master
-pairs, and name a macro output's one load as load:MACRO/PIN. A pin's base name must be a port
-of its macro. A '*' matches any run of characters.
-
-Prints one line per name and ends on ECO NAMES PASS or ECO NAMES FAIL; exits 1 on a fail,
-and on a missing file, a list that it can't parse or no list at all.
-"""
 import argparse
 import re
 import sys
@@ -90,8 +76,9 @@ def matches(pattern, names):
     return [name for name in names if regex.match(name)]
 
 
+# A cell must be a register of the RTL and a pin must be a macro's port. Names that synthesis
+# or repair numbered hold for one layout only.
 def judge(token, kind, masters, ports):
-    """Returns a reason that the name is wrong, or None with a description."""
     instance, _, pin = token.partition("/")
     found = matches(instance, masters)
     counter = " (a name from a tool's counter)" if COUNTER.search(instance) else ""
@@ -114,7 +101,7 @@ def judge(token, kind, masters, ports):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="names in the ECO lists against the netlist")
     parser.add_argument("--makefile", required=True)
     parser.add_argument("--prefix", required=True, help="CORE_ or TILE_")
     parser.add_argument("--netlist", required=True, help="the level's synthesized netlist")
