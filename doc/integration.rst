@@ -12,7 +12,7 @@ is built on the tall tile. Run 22 is run 19 with its second ECO done again, firs
 empty folder at 69710b7. It uses the same floorplan settings and tile outline, and its final DEF
 and hand-off LEF carry the same die, macros and pins. The clock, IR, scan and port slack figures
 below are run 22's from the release 1.4 build's sign-off and the project's own checks on it.
-Main's design is core run 27d, on the RTL with the STATUS and reset repairs, with the same
+Main's design is core run 28, on the RTL with the STATUS and reset repairs, with the same
 floorplan, pins and tile; Open items gives its state.
 
 The hand-off files are written by ``make handoff`` from the final databases:
@@ -604,15 +604,18 @@ through the beam stream. Scan does not cover the SRAM arrays.
 Open items
 ----------
 
-The macro is not signed off. Core run 27d's sign-off ends ``SIGNOFF OPEN`` on the die-area goal
-alone, with setup met by 0.005 ns (slow) and hold by 0.046 ns (fast), and flat timing across both
-levels passes with the same figures.
+The macro is not signed off. Core run 28's sign-off ends ``SIGNOFF FAIL``. Setup misses by
+0.099 ns at the slow corner on 7 endpoints in the pointing unit's phase accumulator, and two nets
+break the antenna rule. Hold is met by 0.036 ns (fast). Flat timing across both levels fails on
+the same setup path.
 
 - The die is 6,452,732 um2 against a goal of at most 6,040,000 um2, and the core's utilization is
   38.1% of its free area against 52%. The aspect of 1.65 meets the target.
-- The stricter antenna deck finds two core nets above 220: 261.5 at a gate of output SRAM 1 high
-  whose net is not identified, and 234.9 into ``u_tile2``'s ``bc_data[141]``.
+- The antenna rule is broken on Metal4 at ``u_out_buffer.bo_data[123]_reg/D`` (213.13 against
+  200) and at output SRAM 1 high's ``A_BIST_BM[59]`` (270.58).
+- The stricter antenna deck finds four core nets above 220, the worst 276.0 near the output SRAMs
+  and 234.9 into ``u_tile2``'s ``bc_data[141]``.
 
-Port-register skew (0.378 ns), clock-pin slew (72.0 ps), DRC, LVS, IR (1.29%) and the antenna rule
-pass in run 27d, and the Liberty views match the layout on the port paths within 50 ps
+Port-register skew (0.379 ns), clock-pin slew (71.8 ps), DRC, LVS and IR (1.29%) pass in run 28,
+and the Liberty views match the layout on the port paths within 50 ps
 (``make check-views``). The project's other own checks pass on it (``runs/reset_repair.rst``).

@@ -7,8 +7,8 @@ parasitics are placement estimates. After the clock tree the clocks are propagat
 at the fast corner where it is given. Sign-off figures are from extracted parasitics. The record
 of each run is in the file named in the last column.
 
-``core_final.png`` is drawn by ``flow/core/image.py`` from core run 27d's
-``build/gsbf_core/6_final.def`` (e35c5a8), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the
+``core_final.png`` is drawn by ``flow/core/image.py`` from core run 28's
+``build/gsbf_core/6_final.def`` (cb4ce3b), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the
 SRAM's LEF and the tile's abstract) set as in the ``image-core`` target.
 
 .. list-table::
@@ -678,11 +678,25 @@ SRAM's LEF and the tile's abstract) set as in the ``image-core`` target.
      - run 27d: run 27c with tie cells beside ten tie pins of output SRAM 1 high
      - e35c5a8
      - core sign-off ``SIGNOFF OPEN`` on the die-area goal alone, 29 checks pass, record written;
-       flat timing passes; the strict antenna deck (2 nets) fails; main's design
+       flat timing passes; the strict antenna deck (2 nets) fails
      - +0.005 (sign-off)
      - 0
      - +0.046 (fast, sign-off)
      - 0
      - 0
      - 677,368
+     - ``reset_repair.rst``
+   * - core
+     - run 28: ``make signoff`` from a clean clone into an empty folder, second ECO without the
+       cells named by synthesis and repair counters
+     - cb4ce3b
+     - core sign-off ``SIGNOFF FAIL`` on slack (-0.099 ns, accumulator carry chain) and antenna
+       (2 nets), open on the die area, 27 checks pass; flat timing (-0.099 ns) and the strict
+       antenna deck (4 nets) fail; every other step passes; main's design
+     - -0.099 (sign-off)
+     - -0.315
+     - +0.036 (fast, sign-off)
+     - 0
+     - 0
+     - 677,207
      - ``reset_repair.rst``

@@ -1,5 +1,5 @@
-Core runs 26 to 27d: the STATUS and reset repairs
-=================================================
+Core runs 26 to 28: the STATUS and reset repairs
+================================================
 
 Two repairs changed the core's RTL at 1c23452. ``staged`` now clears at a pointing switch, as the
 interface note's Pointings section gives. With the locked bench, release 1.4's RTL failed 7 of
@@ -295,3 +295,70 @@ Metal5, pin at y 1218.9 um) and ``A_WEN`` (268.4 and 47.0 um), both behind wire 
 reasoning from the route lengths, not a trace of the GDS, and neither net was changed. The
 tile net ``bc_data[141]`` kept 234.9 with its second diode. Both stay in ``signoff/pending``.
 The tile was not built again after run 27; its sign-off and own checks above are run 27's.
+
+Run 28: make signoff from a clean clone
+---------------------------------------
+
+At cd90399 a clean ``make signoff`` stopped the core in the second ECO on two machines::
+
+    [ERROR FLW-0124] ECO_SIZE_CELLS names rebuffer11656, which is not in the design
+
+The second ECO sized cells by the names that synthesis and repair had numbered in runs 26 and
+27 (``rebuffer11656``, four ``u_pointing.cell_*`` and ``wire6907``). The flow does not give the
+same layout on every machine, so such a name may be missing or belong to another cell. With the
+core's final database missing, ``check-scan-core`` read the placed one, in which the
+partial-sum repeaters and reset-tree buffers shared their names with their output nets, and
+Verilator refused it. At 29c3d3b a sized cell must be an RTL register or the one buffer at a
+macro output pin, found by query, and the repeaters' and reset tree's nets are named apart where
+they are made. The four carry-chain sizes are left to repair. ``make check-eco-names`` (cb4ce3b)
+holds every ECO list to registers and macros of the synthesized netlist, and fails on
+``tests/cases/eco_names/bad.mk``.
+
+We ran ``make signoff`` of cb4ce3b on a clean clone in an empty build folder, at the flow's
+pinned thread counts and ``SIGNOFF_JOBS`` 6, from 20:25 to 00:20. Every step ran. The tile came
+out as in runs 26 and 27. The routed core read before its first ECO::
+
+    slow setup wns -0.922 ns  tns -11.433 ns
+    fast hold wns -0.108 ns  tns -0.743 ns
+
+against -11.289 and -0.744 ns in runs 26 and 27, so this layout is not run 26's. Before the
+second ECO it read -0.581 ns (TNS -43.058 ns). The second ECO added 65 cells, changed 115 and
+routed 249 nets again with no routing violation, but left 2 antenna violations after its last
+changes, and its extraction of the final database read setup -0.099 ns and hold +0.029 ns.
+
+.. list-table:: Run 28, make signoff
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile and core layout, hand-off
+     - passed
+   * - tile sign-off
+     - ``SIGNOFF PASS``, 28 checks; setup +0.071 ns, hold +0.044 ns, 42.964 mW
+   * - core sign-off
+     - ``SIGNOFF FAIL``: slack (setup -0.098771 ns, ``u_pointing.active_word[357]`` into
+       ``accumulator[138]``, 7 of 12,539 endpoints, 0.315 ns in all) and antenna (``_03394_`` at
+       ``u_out_buffer.bo_data[123]_reg/D``, 213.13, and ``net346`` at output SRAM 1 high's
+       ``A_BIST_BM[59]``, 270.58, both Metal4, against 200); open on the die area; 27 checks
+       pass, DRC, LVS, IR (1.29%), equivalence, bench, gate-level bench and mutants among them;
+       hold +0.036 ns (fast); power 241.93 mW; port skew 0.379 ns; clock-pin slew 71.8 ps
+   * - lock (both levels)
+     - not applicable in the clone's folder, which has no lock file beside it; ``signoff run
+       --only lock`` in the working copy passed on both levels
+   * - check-flat-timing
+     - failed: func, slow setup -0.099 ns (TNS -0.355 ns) on the same path; hold +0.045 ns
+   * - strict antenna deck, core
+     - failed: 4 nets above 1.1 times the limit (276.0, 236.4 and 222.4 on Metal4 near the
+       output SRAMs, 234.9 on Metal3 at ``u_tile2``'s ``bc_data[141]``), 8 above the limit
+   * - every other own check
+     - passed: check-eco-names, check-bu3 (worst A_DOUT 48.6 fF), check-latency (12 cycles),
+       check-enables, check-xprop, check-sram-reset, check-floorplan, check-scan-tile,
+       check-scan-core (6 chains), check-clocks, check-views, check-tm2 and the tile's strict
+       antenna deck
+
+The worst setup paths are the carry chain that runs 26a to 27d mended with four sized NAND
+cells, named by synthesis numbering (``flow/core/retired/eco_sizes_run26.mk``). The late
+registers, diodes and tie cells of the second ECO are named by RTL registers and macro pins and
+were applied, but they were chosen on run 26's and 27's paths and not derived again for this
+layout. The sign-off antenna nets appeared after the second ECO's last round of changes, which
+routed 36 nets again after its antenna rounds. Neither miss was worked on in this run.
