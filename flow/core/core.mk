@@ -413,7 +413,47 @@ eco-final-core: extract-eco-core
 	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/core/eco_final.tcl
 
-.PHONY: extract-core eco-core extract-eco-core eco-final-core
+# CLOSING ECO ROUNDS
+# Each round extracts the database before it and repairs on that extraction where setup or hold
+# falls short, then routes its changes and runs antenna rounds until the router's antenna check
+# is clean (reasons in eco_close.tcl). On run 28 the second ECO's repair was timed on placement
+# estimates for the nets that it changed, and its own routed result read -0.099 ns at the slow
+# corner on the pointing unit's carry chain; its last changes left two antenna violations behind
+# its antenna rounds. A second round takes what the first one's changes leave.
+CORE_ECO_CLOSE_ROUNDS := 2
+# A round repairs where its extraction reads slow setup below this (ns) or fast hold below 0.
+# Sign-off and flat timing read run 28's worst setup within 0.001 ns of the flow's extraction.
+CORE_ECO_CLOSE_SETUP_MIN := 0.02
+# Hold margin of a round's repair (ns), below the +0.029 ns that the flow read on run 28's final
+# database at the fast corner, so that repair leaves the macro pins whose hold cells the second
+# ECO chose as they are.
+CORE_ECO_CLOSE_HOLD_MARGIN := 0.02
+CORE_ECO_CLOSE_LAST := 5_5_close_$(CORE_ECO_CLOSE_ROUNDS)
+
+eco-close-core: eco-final-core
+	$(TILE_VIEWS_CURRENT)
+	@from=5_4_eco; \
+	for round in $$(seq 1 $(CORE_ECO_CLOSE_ROUNDS)); do \
+	  to=5_5_close_$$round; \
+	  bash flow/stage.sh extract_close_$$round $(CORE_DIR) \
+	    "$(CORE_DIR)/$${from}_slow.spef $(CORE_DIR)/$${from}_fast.spef" \
+	    "flow/core/extract.tcl $(CORE_SIGNOFF_INPUTS) $(CORE_RCX_RULES) $(CORE_DIR)/$$from.odb" \
+	    $(CORE_SIGNOFF_ENV) STAGE_NAME=$$from RCX_RULES=$(CORE_RCX_RULES) \
+	    C_SPREAD=$(CORE_C_SPREAD) $(OPENROAD) flow/core/extract.tcl || exit 1; \
+	  bash flow/stage.sh close_$$round $(CORE_DIR) "$(CORE_DIR)/$$to.odb $(CORE_DIR)/reports/$$to.txt" \
+	    "flow/core/eco_close.tcl flow/core/eco_common.tcl $(CORE_SIGNOFF_INPUTS) \
+	    $(CORE_DIR)/$$from.odb $(CORE_DIR)/$${from}_slow.spef $(CORE_DIR)/$${from}_fast.spef" \
+	    $(CORE_SIGNOFF_ENV) ECO_FROM=$$from ECO_TO=$$to ECO_MARGIN=$(CORE_ECO_MARGIN) \
+	    ECO_SETUP_PASSES=$(CORE_ECO_SETUP_PASSES) ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) \
+	    ECO_REPAIR_PASSES=$(CORE_ECO_REPAIR_PASSES) ECO_CLOSE_SETUP_MIN=$(CORE_ECO_CLOSE_SETUP_MIN) \
+	    ECO_CLOSE_HOLD_MARGIN=$(CORE_ECO_CLOSE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
+	    $(OPENROAD) flow/core/eco_close.tcl || exit 1; \
+	  grep "setup wns\|hold wns\|repair:\|closing round:\|antenna violations" \
+	    $(CORE_DIR)/reports/$$to.txt; \
+	  from=$$to; \
+	done
+
+.PHONY: extract-core eco-core extract-eco-core eco-final-core eco-close-core
 
 # FINAL DATABASE AND GDS
 # The tile's layout comes from its own routed GDS.
@@ -422,10 +462,10 @@ CORE_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 CORE_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds \
   $(TILE_DIR)/6_final.gds
 
-final-core: eco-final-core
+final-core: eco-close-core
 	$(STAGE) final $(CORE_DIR) "$(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.def $(CORE_DIR)/6_final.v" \
-	  "flow/core/final.tcl $(CORE_BACK_INPUTS) $(CORE_DIR)/5_4_eco.odb" \
-	  $(CORE_BACK_ENV) $(OPENROAD) flow/core/final.tcl
+	  "flow/core/final.tcl $(CORE_BACK_INPUTS) $(CORE_DIR)/$(CORE_ECO_CLOSE_LAST).odb" \
+	  $(CORE_BACK_ENV) FINAL_FROM=$(CORE_ECO_CLOSE_LAST) $(OPENROAD) flow/core/final.tcl
 
 gds-core: final-core gds-tile
 	$(STAGE) gds $(CORE_DIR) "$(CORE_DIR)/6_final.gds" \

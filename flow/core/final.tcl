@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/core/corners.tcl
 set ::clock_tree_built 1
-read_corners $out_dir/5_4_eco.odb
+read_corners $out_dir/$::env(FINAL_FROM).odb
 
 # NAMES
 # Brackets inside a flattened instance or net name stand escaped in the database, and only the
