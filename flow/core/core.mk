@@ -414,16 +414,26 @@ eco-final-core: extract-eco-core
 	  $(OPENROAD) flow/core/eco_final.tcl
 
 # CLOSING ECO ROUNDS
-# Each round extracts the database before it and repairs on that extraction where setup or hold
-# falls short, then routes its changes and runs antenna rounds until the router's antenna check
-# is clean (reasons in eco_close.tcl). On run 28 the second ECO's repair was timed on placement
-# estimates for the nets that it changed, and its own routed result read -0.099 ns at the slow
-# corner on the pointing unit's carry chain; its last changes left two antenna violations behind
-# its antenna rounds. A second round takes what the first one's changes leave.
+# Each round extracts the database before it. Where that extraction reads setup or hold below 0,
+# or a bo_ready path short of a slack of its own, the round clocks late capture registers and
+# repairs, with the nets at the SRAM outputs and their cells left alone, then routes its
+# changes; antenna rounds follow until the router's antenna check is clean (reasons in
+# eco_close.tcl). A second round takes what the first one's changes leave.
 CORE_ECO_CLOSE_ROUNDS := 2
-# A round repairs where its extraction reads slow setup below this (ns) or fast hold below 0.
-# Sign-off and flat timing read run 28's worst setup within 0.001 ns of the flow's extraction.
-CORE_ECO_CLOSE_SETUP_MIN := 0.02
+# Late capture registers of a round (eco_close.tcl): the registers at the end of paths below
+# this slack (ns), at most CORE_ECO_CLOSE_LATE_MAX of them and as many from the ports below, each with CORE_ECO_CLOSE_LATE_HOLD
+# of hold at every data input in both modes ahead of its late buffer, against the buffer's
+# 0.04 ns or so at the fast corner and the 0.05 ns hold margin, and CORE_ECO_CLOSE_LATE_SETUP
+# of setup on the paths that it launches, against the buffer's 0.1 ns or so at the slow corner.
+CORE_ECO_CLOSE_LATE_SLACK := 0.02
+# Ports whose paths a round holds to a slack of their own: flat timing counts bo_ready from the
+# mean over the tiles' registers too, which read 0.103 to 0.129 ns later than the core's own
+# mean in runs 26a and 27, and run 29's flat timing read bo_ready into bank_busy[0] at -0.040 ns.
+CORE_ECO_CLOSE_LATE_PORTS := bo_ready
+CORE_ECO_CLOSE_PORT_SLACK := 0.15
+CORE_ECO_CLOSE_LATE_MAX := 16
+CORE_ECO_CLOSE_LATE_HOLD := 0.1
+CORE_ECO_CLOSE_LATE_SETUP := 0.3
 # Hold margin of a round's repair (ns), below the +0.029 ns that the flow read on run 28's final
 # database at the fast corner, so that repair leaves the macro pins whose hold cells the second
 # ECO chose as they are.
@@ -445,10 +455,13 @@ eco-close-core: eco-final-core
 	    $(CORE_DIR)/$$from.odb $(CORE_DIR)/$${from}_slow.spef $(CORE_DIR)/$${from}_fast.spef" \
 	    $(CORE_SIGNOFF_ENV) ECO_FROM=$$from ECO_TO=$$to ECO_MARGIN=$(CORE_ECO_MARGIN) \
 	    ECO_SETUP_PASSES=$(CORE_ECO_SETUP_PASSES) ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) \
-	    ECO_REPAIR_PASSES=$(CORE_ECO_REPAIR_PASSES) ECO_CLOSE_SETUP_MIN=$(CORE_ECO_CLOSE_SETUP_MIN) \
+	    ECO_REPAIR_PASSES=$(CORE_ECO_REPAIR_PASSES) ECO_CLOSE_LATE_SLACK=$(CORE_ECO_CLOSE_LATE_SLACK) \
 	    ECO_CLOSE_HOLD_MARGIN=$(CORE_ECO_CLOSE_HOLD_MARGIN) ANTENNA_ROUNDS=$(CORE_ANTENNA_ROUNDS) \
+	    ECO_LATE_BUFFER=$(CORE_ECO_LATE_BUFFER) ECO_CLOSE_LATE_MAX=$(CORE_ECO_CLOSE_LATE_MAX) \
+	    ECO_CLOSE_LATE_HOLD=$(CORE_ECO_CLOSE_LATE_HOLD) ECO_CLOSE_LATE_SETUP=$(CORE_ECO_CLOSE_LATE_SETUP) \
+	    ECO_CLOSE_LATE_PORTS="$(CORE_ECO_CLOSE_LATE_PORTS)" ECO_CLOSE_PORT_SLACK=$(CORE_ECO_CLOSE_PORT_SLACK) \
 	    $(OPENROAD) flow/core/eco_close.tcl || exit 1; \
-	  grep "setup wns\|hold wns\|repair:\|closing round:\|antenna violations" \
+	  grep "setup wns\|hold wns\|late registers:\|timing change:\|closing round:\|antenna violations" \
 	    $(CORE_DIR)/reports/$$to.txt; \
 	  from=$$to; \
 	done

@@ -1,4 +1,5 @@
-# Procedures shared by the core's ECO stages (flow/core/eco.tcl and flow/core/eco_final.tcl).
+# Procedures shared by the core's ECO stages (flow/core/eco.tcl, flow/core/eco_final.tcl
+# and flow/core/eco_close.tcl).
 
 # NET AND CELL NAMES
 # The tree stage named the SRAMs' clock buffers and nets after the SRAM instances and kept the
@@ -114,6 +115,38 @@ proc route_changes {cells_before nets_before} {
     -output_drc $::reports/eco_drc.rpt
   return [list $added $changed $nets]
 }
+# LATE REGISTERS
+# The register leaves its leaf net for a net of its own behind one ECO_LATE_BUFFER beside it, so
+# that it captures later by that buffer's delay. PREFIX names the list in messages and TAG
+# starts the new buffer's and net's names.
+proc late_clock {inst_name prefix tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_LATE_BUFFER)]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 126 "$prefix names $inst_name, which is not in the design"
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 127 "$prefix names $inst_name, which has no connected CLK pin"
+  }
+  set feed [$iterm getNet]
+  set name [string map {. _ / _ [ _ ] _ \\ {}} $inst_name]
+  set buffer [odb::dbInst_create $block $master clkbuf_${tag}_$name]
+  set net [odb::dbNet_create $block clknet_${tag}_$name]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  return "$inst_name: behind [$master getName] on [$feed getName]"
+}
+
 # ANTENNAS
 # The rerouted nets can break the antenna rule again, and each round reroutes the nets that got
 # a diode. A diode is a load like any other, so a round can take a net past the fanout limit of

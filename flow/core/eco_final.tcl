@@ -27,38 +27,11 @@ start_repair
 # LATE REGISTERS
 # Each register that ECO_LATE_CELLS names leaves its leaf net for a net of its own behind one
 # ECO_LATE_BUFFER beside it, as in the first ECO, so that it captures later by that buffer's
-# delay (reasons in core.mk). It is added ahead of repair, so that hold repair sees it.
-proc late_clock {inst_name prefix} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(ECO_LATE_BUFFER)]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    utl::error FLW 126 "$prefix names $inst_name, which is not in the design"
-  }
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 127 "$prefix names $inst_name, which has no connected CLK pin"
-  }
-  set feed [$iterm getNet]
-  set name [string map {. _ / _ [ _ ] _ \\ {}} $inst_name]
-  set tag [expr {$prefix eq "ECO_LATE_CELLS" ? "late_final" : "late_last"}]
-  set buffer [odb::dbInst_create $block $master clkbuf_${tag}_$name]
-  set net [odb::dbNet_create $block clknet_${tag}_$name]
-  $net setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  return "$inst_name: behind [$master getName] on [$feed getName]"
-}
+# delay (reasons in core.mk; late_clock in flow/core/eco_common.tcl). It is added ahead of
+# repair, so that hold repair sees it.
 set late_lines {}
 foreach inst_name $::env(ECO_LATE_CELLS) {
-  lappend late_lines [late_clock $inst_name ECO_LATE_CELLS]
+  lappend late_lines [late_clock $inst_name ECO_LATE_CELLS late_final]
 }
 puts [join $late_lines \n]
 
@@ -265,7 +238,7 @@ set cells_before [cell_states]
 start_repair
 set last_lines {}
 foreach inst_name $::env(ECO_LAST_LATE_CELLS) {
-  lappend last_lines [late_clock $inst_name ECO_LAST_LATE_CELLS]
+  lappend last_lines [late_clock $inst_name ECO_LAST_LATE_CELLS late_last]
 }
 foreach {inst_name master_name} $::env(ECO_LAST_SIZE_CELLS) {
   lappend last_lines [size_cell $inst_name $master_name ECO_LAST_SIZE_CELLS]
