@@ -12,8 +12,8 @@ is built on the tall tile. Run 22 is run 19 with its second ECO done again, firs
 empty folder at 69710b7. It uses the same floorplan settings and tile outline, and its final DEF
 and hand-off LEF carry the same die, macros and pins. The clock, IR, scan and port slack figures
 below are run 22's from the release 1.4 build's sign-off and the project's own checks on it.
-Main's design is core run 28, on the RTL with the STATUS and reset repairs, with the same
-floorplan, pins and tile; Open items gives its state.
+The last finished layout is core run 29, on the RTL with the STATUS and reset repairs, with the
+same floorplan, pins and tile; Open items gives its state.
 
 The hand-off files are written by ``make handoff`` from the final databases:
 
@@ -604,18 +604,21 @@ through the beam stream. Scan does not cover the SRAM arrays.
 Open items
 ----------
 
-The macro is not signed off. Core run 28's sign-off ends ``SIGNOFF FAIL``. Setup misses by
-0.099 ns at the slow corner on 7 endpoints in the pointing unit's phase accumulator, and two nets
-break the antenna rule. Hold is met by 0.036 ns (fast). Flat timing across both levels fails on
-the same setup path.
+The macro is not signed off. Core run 29's sign-off ends ``SIGNOFF FAIL``. Weight SRAM 1's
+``A_DOUT[22]`` drives 73.14 fF against the pin's 64 fF, and setup misses by 0.014 ns at the slow
+corner on 3 endpoints, weight SRAM 1's reads into the staging words. Hold is met by 0.036 ns
+(fast), and the antenna rule is met. Flat timing across both levels fails by 0.040 ns on
+``bo_ready`` into ``u_out_buffer.bank_busy[0]``: a chip top that drives ``bo_ready`` as late as
+its budget allows would miss that register by that much.
 
 - The die is 6,452,732 um2 against a goal of at most 6,040,000 um2, and the core's utilization is
   38.1% of its free area against 52%. The aspect of 1.65 meets the target.
-- The antenna rule is broken on Metal4 at ``u_out_buffer.bo_data[123]_reg/D`` (213.13 against
-  200) and at output SRAM 1 high's ``A_BIST_BM[59]`` (270.58).
-- The stricter antenna deck finds four core nets above 220, the worst 276.0 near the output SRAMs
-  and 234.9 into ``u_tile2``'s ``bc_data[141]``.
+- The stricter antenna deck finds three core nets above 220: 236.4 and 222.4 on Metal4 at gates
+  inside output SRAMs 1 high and 0 high, and 234.9 on Metal3 into ``u_tile2``'s
+  ``bc_data[141]``.
+- The flow at main's head has closing ECO rounds that have not been run to the end; a probe of
+  them on run 29's second-ECO database is in ``runs/reset_repair.rst``.
 
-Port-register skew (0.379 ns), clock-pin slew (71.8 ps), DRC, LVS and IR (1.29%) pass in run 28,
+Port-register skew (0.378 ns), clock-pin slew (71.4 ps), DRC, LVS and IR (1.29%) pass in run 29,
 and the Liberty views match the layout on the port paths within 50 ps
 (``make check-views``). The project's other own checks pass on it (``runs/reset_repair.rst``).

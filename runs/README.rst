@@ -7,8 +7,8 @@ parasitics are placement estimates. After the clock tree the clocks are propagat
 at the fast corner where it is given. Sign-off figures are from extracted parasitics. The record
 of each run is in the file named in the last column.
 
-``core_final.png`` is drawn by ``flow/core/image.py`` from core run 28's
-``build/gsbf_core/6_final.def`` (cb4ce3b), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the
+``core_final.png`` is drawn by ``flow/core/image.py`` from core run 29's
+``build/gsbf_core/6_final.def`` (09c1eec), with ``TECH_LEF``, ``SC_LEF`` and ``MACRO_LEFS`` (the
 SRAM's LEF and the tile's abstract) set as in the ``image-core`` target.
 
 .. list-table::
@@ -692,11 +692,41 @@ SRAM's LEF and the tile's abstract) set as in the ``image-core`` target.
      - cb4ce3b
      - core sign-off ``SIGNOFF FAIL`` on slack (-0.099 ns, accumulator carry chain) and antenna
        (2 nets), open on the die area, 27 checks pass; flat timing (-0.099 ns) and the strict
-       antenna deck (4 nets) fail; every other step passes; main's design
+       antenna deck (4 nets) fail; every other step passes
      - -0.099 (sign-off)
      - -0.315
      - +0.036 (fast, sign-off)
      - 0
      - 0
      - 677,207
+     - ``reset_repair.rst``
+   * - core
+     - run 29: ``make signoff`` from a clean clone into an empty folder, with two closing ECO
+       rounds that repair on the extraction of the second ECO's result
+     - 09c1eec
+     - core sign-off ``SIGNOFF FAIL`` on electrical (weight SRAM 1's ``A_DOUT[22]``, 73.14 fF
+       against 64) and on the antenna check's pending row, open on slack (-0.014 ns, weight SRAM
+       1 into ``staged_words[347]``) and the die area, 26 checks pass; the antenna rule is met;
+       flat timing (-0.040 ns, ``bo_ready``) and the strict antenna deck (3 nets) fail; every
+       other step passes; the last finished layout
+     - -0.014 (sign-off)
+     - -0.022
+     - +0.036 (fast, sign-off)
+     - 0
+     - 0
+     - 678,145
+     - ``reset_repair.rst``
+   * - core
+     - probe 29a: the closing rounds of 552c2c6 on run 29's second-ECO database, then the final
+       and GDS stages and core sign-off in a scratch folder; not a clean run
+     - 552c2c6
+     - core sign-off fails only the pending rows of run 28 (nothing under them), open on the die
+       area; electrical passes; flat timing passes (+0.015 ns); the strict antenna deck (3 nets)
+       fails
+     - +0.015 (sign-off)
+     - 0
+     - +0.036 (fast, sign-off)
+     - 0
+     - 0
+     - 678,020
      - ``reset_repair.rst``

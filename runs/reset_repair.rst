@@ -362,3 +362,113 @@ registers, diodes and tie cells of the second ECO are named by RTL registers and
 were applied, but they were chosen on run 26's and 27's paths and not derived again for this
 layout. The sign-off antenna nets appeared after the second ECO's last round of changes, which
 routed 36 nets again after its antenna rounds. Neither miss was worked on in this run.
+
+Run 29: closing ECO rounds, make signoff from a clean clone
+----------------------------------------------------------
+
+At 09c1eec the core gets two closing ECO rounds after the second ECO (``make eco-close-core``,
+``flow/core/eco_close.tcl``). Each round extracts the database before it, repairs on that
+extraction where setup or hold falls short, routes its changes and runs antenna rounds until the
+router's antenna check is clean. The final database is read from the last round.
+
+We ran ``make signoff`` of 09c1eec on a clean clone in an empty build folder, at the flow's pinned
+thread counts and ``SIGNOFF_JOBS`` 6, from 15:02 to 19:25. Every step ran. The tile and the core
+up to the second ECO came out as in run 28 (routed core -0.922 ns, TNS -11.433 ns, before the
+first ECO; second ECO's result -0.099 ns, TNS -0.315 ns, on its extraction). The rounds read, on
+the flow's extraction::
+
+    round 1  start -0.099 ns; repair to +0.015 ns on estimates (RSZ-0062: not every path
+             repaired); 45 cells changed, 62 nets routed again; antenna round 0 took the two
+             nets (2 cells added, 12 changed, 4 nets routed again); routed result -0.122 ns
+    round 2  start -0.122 ns; repair to -0.025 ns on estimates; 26 cells changed, 30 nets
+             routed again; routed result -0.014 ns (TNS -0.022 ns); hold +0.030 ns (fast)
+
+.. list-table:: Run 29, make signoff
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile and core layout, hand-off
+     - passed
+   * - tile sign-off
+     - ``SIGNOFF PASS``, 28 checks; setup +0.071 ns, hold +0.044 ns, 42.964 mW
+   * - core sign-off
+     - ``SIGNOFF FAIL``: electrical (weight SRAM 1's ``A_DOUT[22]`` at 73.14 fF against 64,
+       slow, in both modes, 68.14 fF typical) and antenna, whose only failed item is the
+       pending row for the antenna nets, under which nothing fails now; open on slack (setup
+       -0.014346 ns at the slow corner, weight SRAM 1's ``A_DOUT[27]`` into
+       ``u_weight_mem.staged_words[347]``, 3 of 12,539 endpoints, 0.022 ns in all) and the die
+       area; 26 checks pass, DRC, LVS, IR (1.29%), equivalence, bench, gate-level bench and
+       mutants among them; hold +0.036 ns (fast); power 241.94 mW; port skew 0.378 ns;
+       clock-pin slew 71.4 ps; cell area 678,145 um2
+   * - lock (both levels)
+     - not applicable in the clone's folder, which has no lock file beside it
+   * - check-flat-timing
+     - failed: func, slow setup -0.040 ns (TNS -0.061 ns), ``bo_ready`` into
+       ``u_out_buffer.bank_busy[0]``, then ``staged_words[347]`` at -0.014 ns and
+       ``accumulator[138]`` at -0.004 ns; hold +0.044 ns
+   * - strict antenna deck, core
+     - failed: 3 nets above 1.1 times the limit (236.4 on Metal4 at (3166.4, 1217.6) um, 234.9
+       on Metal3 at ``u_tile2``'s ``bc_data[141]``, 222.4 on Metal4 at (2911.6, 1196.2) um), 6
+       above the limit; run 28's 276.0 is gone
+   * - every other own check
+     - passed: check-eco-names, check-bu3 (worst A_DOUT 48.6 fF at global route),
+       check-latency (12 cycles), check-enables, check-xprop, check-sram-reset,
+       check-floorplan, check-scan-tile, check-scan-core (6 chains), check-clocks,
+       check-views, check-tm2 and the tile's strict antenna deck
+
+The carry chain into ``accumulator[138]`` is closed at sign-off's slow corner, and the antenna
+rule is met. Three things went wrong. Repair worked towards the 0.06 ns margin on placement
+estimates for the nets that it changed, and the routed result fell below 0 again on weight SRAM
+1's reads into the staging words, which cross the core on seven wire buffers. The second round's
+repair sized ``wire6933``, the one buffer at weight SRAM 1's ``A_DOUT[22]``, from
+``sg13g2_buf_8`` to ``sg13g2_buf_16``, and the pin then drove more than its 64 fF. And
+flat timing counts ``bo_ready`` from the mean over the tiles' registers, 0.10 to 0.13 ns later
+than the core's own mean, so a path that the core meets by 0.06 ns fails there.
+
+The gate at (2911.6, 1196.2) um lies inside output SRAM 0 high, about 46 um from its
+``A_ADDR[6]``, ``A_BIST_ADDR[6]``, ``A_ADDR[7]`` and ``A_BIST_ADDR[7]`` pins, at the same height
+as the gate of output SRAM 1 high at (3166.4, 1217.6) um. The deck does not name the net.
+
+Probe 29a: the closing rounds of 552c2c6 on run 29's second ECO
+--------------------------------------------------------------
+
+At 552c2c6 a round acts only where its extraction reads setup or hold below 0, or a ``bo_ready``
+path below 0.15 ns. It first clocks late, behind one ``sg13g2_buf_2``, each RTL register at the
+end of a path below 0.02 ns, or of a ``bo_ready`` path below 0.15 ns, whose data inputs have
+0.1 ns of hold in both modes and whose launched paths have 0.3 ns of setup, found by a timing
+query, at most 16 of each kind. It repairs only where setup or hold is still below 0, and the
+nets at the SRAM outputs and their cells are ``dont_touch`` while it does.
+
+This is a development probe, not a clean run. In a scratch folder we ran the two rounds of
+552c2c6 on run 29's second-ECO database and its extraction (``5_4_eco``), then the final and GDS
+stages and ``signoff run`` on the core, with run 29's tile and tile sign-off::
+
+    round 1  start -0.099 ns; 20 registers clocked late (16 below 0.02 ns: accumulator,
+             bc_data and staged_words registers; 4 on bo_ready paths: bank_busy[0],
+             enable_held_high[1], enable_held_low[1], read_address[5]); -0.007 ns with them;
+             repair to +0.015 ns on estimates; 26 cells added, 54 changed, 114 nets routed
+             again; no antenna violation; routed result +0.015 ns, hold +0.029 ns (fast)
+    round 2  start +0.015 ns, bo_ready paths at 0.15 ns or more: no change
+
+.. list-table:: Probe 29a, core from 552c2c6's closing rounds on run 29's second ECO
+   :header-rows: 1
+
+   * - step
+     - result
+   * - core sign-off (scratch folder, run 29's tile and tile sign-off)
+     - ``SIGNOFF FAIL`` on two items alone, the pending rows for setup and for the antenna nets
+       (of run 28, as main's ``signoff/pending`` stood at 552c2c6), under which nothing fails;
+       open on the die area; setup +0.014618 ns (slow), hold +0.036257 ns (fast); electrical
+       19 of 19, no SRAM output over 64 fF; the antenna rule met; 27 checks pass, DRC and LVS
+       among them; power 242.01 mW; cell area 678,020 um2
+   * - check-flat-timing
+     - passed: func, slow setup +0.015 ns; hold +0.045 ns
+   * - strict antenna deck, core
+     - failed: the same 3 nets as run 29 (236.4, 234.9 and 222.4), 6 above the limit
+
+The closing rounds met setup, flat timing and the SRAM output loads on this database, and left
+the strict antenna deck's three nets as they were. The hand-off views, the scan and other own
+checks were not run on the probe. Main's layout remains run 29 until one ``make signoff`` of the
+flow at main's head runs from a clean clone; that run will find the pending rows of run 29's
+setup and electrical misses with nothing under them, as the probe found run 28's.
